@@ -1,0 +1,296 @@
+=============================
+Rigel-DSP interface notes
+=============================
+
+``rigel`` has three functional interfaces: a 64-bit valid/ready fill port on
+``clk`` for the chip's DMA, an APB slave on ``pclk`` for configuration and
+control, and two status outputs. Every output except ``scan_out`` is driven
+directly by a flop. ``scan_out`` is tied low in the RTL and connected when the
+flow stitches the chains. The parameter ``MAC_SLOTS`` (2 or 3) changes nothing
+at the ports.
+
+
+Ports
+=====
+
+Every budget is the external delay on the port, relative to its clock, with a
+sg13g2_buf_4 driving each input and a 20 fF load on each output.
+
+====================  =====  =====  ========  =======  ======================
+port                  dir    width  clock     edge     budget
+====================  =====  =====  ========  =======  ======================
+``clk``               in     1                south
+``rst_n``             in     1      async     south
+``fill_req_valid``    in     1      ``clk``   south    2.9 ns
+``fill_req_ready``    out    1      ``clk``   south    2.9 ns
+``fill_req_write``    in     1      ``clk``   south    2.9 ns
+``fill_req_addr``     in     10     ``clk``   south    2.9 ns
+``fill_req_wdata``    in     64     ``clk``   south    2.9 ns
+``fill_req_wstrb``    in     8      ``clk``   south    2.9 ns
+``fill_rsp_valid``    out    1      ``clk``   south    2.9 ns
+``fill_rsp_ready``    in     1      ``clk``   south    2.9 ns
+``fill_rsp_rdata``    out    64     ``clk``   south    2.9 ns
+``done``              out    1      ``clk``   south    3.7 ns
+``irq``               out    1      ``clk``   south    3.7 ns
+``pclk``              in     1                west
+``presetn``           in     1      async     west
+``apb_psel``          in     1      ``pclk``  west     9 ns
+``apb_penable``       in     1      ``pclk``  west     9 ns
+``apb_pwrite``        in     1      ``pclk``  west     9 ns
+``apb_paddr``         in     12     ``pclk``  west     9 ns
+``apb_pwdata``        in     32     ``pclk``  west     9 ns
+``apb_pstrb``         in     4      ``pclk``  west     9 ns
+``apb_prdata``        out    32     ``pclk``  west     9 ns
+``apb_pready``        out    1      ``pclk``  west     9 ns
+``apb_pslverr``       out    1      ``pclk``  west     9 ns
+``scan_en``           in     1      ``clk``   east     static in ``func``
+``scan_mode``         in     1                east     static
+``scan_in``           in     8      ``clk``   east     10 ns in ``shift``
+``scan_out``          out    8      ``clk``   east     10 ns in ``shift``
+====================  =====  =====  ========  =======  ======================
+
+``clk`` and ``rst_n`` sit at the centre of the south edge. ``clk`` is 7.30 ns in ``func`` and 40 ns in ``shift``. ``pclk`` is 20 ns and
+asynchronous to ``clk``. In ``shift`` the APB flops are clocked by ``clk``.
+The scan budget, a quarter of the shift period, is the block's own choice.
+
+
+Fill port
+=========
+
+Address map
+-----------
+
+The port addresses 64-bit words.
+
+===============  =======  ====================================================
+address          target   placement
+===============  =======  ====================================================
+0x000 to 0x1FF   program  word 2L is the low half of line L (``pb0`` row L),
+                 buffer   word 2L+1 the high half (``pb1`` row L)
+0x200 to 0x2FF   bank X   word 0x200+R is row R: data word 2R in bits
+                          ``[31:0]`` (``dx0``), data word 2R+1 in ``[63:32]``
+                          (``dx1``)
+0x300 to 0x3FF   bank Y   word 0x300+R is row R: data word 512+2R in
+                          ``[31:0]`` (``dy0``), 512+2R+1 in ``[63:32]``
+                          (``dy1``)
+===============  =======  ====================================================
+
+For example, fill word 0x203 holds data words 6 and 7 of bank X, and fill word
+0x005 is the high half of line 2, which holds program words 10 (bits
+``[31:0]``) and 11 (bits ``[63:32]``).
+
+Byte strobe ``fill_req_wstrb[k]`` enables bits ``[8k+7:8k]`` of a write, so
+``wstrb[3:0]`` covers the low half and ``wstrb[7:4]`` the high half. Reads
+ignore the strobes.
+
+Handshake
+---------
+
+Both channels transfer on a rising edge of ``clk`` at which valid and ready are
+both high. Once valid is high, the sender must keep it high with its payload
+unchanged until the transfer. The block never makes ``fill_req_ready`` depend
+on ``fill_req_valid`` in the same cycle, since both outputs come from flops.
+
+* Requests are executed in the order they are accepted.
+* A read gets exactly one response, and responses come in request order.
+* A write gets no response. A read that follows a write to the same address
+  returns the data of that write.
+* ``fill_rsp_valid`` stays high with ``fill_rsp_rdata`` unchanged until
+  ``fill_rsp_ready`` is high.
+* No request is accepted and no response is offered while the core is in
+  reset (``fill_req_ready`` and ``fill_rsp_valid`` are low).
+
+Write of one beat (accepted in cycle 1):
+
+=====  =========  =========  =========  ========  ==========================
+cycle  req_valid  req_ready  req_write  req_addr  remark
+=====  =========  =========  =========  ========  ==========================
+0      1          0          1          0x203     held, not accepted
+1      1          1          1          0x203     accepted
+2      0          x          x          x
+=====  =========  =========  =========  ========  ==========================
+
+Read with a stalled response (accepted in cycle 1, response offered from
+cycle r and taken in cycle r+1):
+
+=====  =========  =========  ========  =========  =========  =============
+cycle  req_valid  req_ready  req_addr  rsp_valid  rsp_ready  rsp_rdata
+=====  =========  =========  ========  =========  =========  =============
+1      1          1          0x300     0          x          x
+r      0          x          x         1          0          row 0 of Y
+r+1    0          x          x         1          1          row 0 of Y
+r+2    0          x          x         0          x          x
+=====  =========  =========  ========  =========  =========  =============
+
+The read latency r - 1 depends on the core's use of the two macros. With both
+macros free it is (measured at RTL freeze), and each half waits at most 17
+cycles, so it is never more than (measured at RTL freeze). The cycles in which
+``fill_req_ready`` is low while a request or response is pending are
+(measured at RTL freeze).
+
+
+APB
+===
+
+The slave follows the APB protocol with byte strobes. ``apb_pready`` is high
+in the first ACCESS cycle, so every transfer takes two ``pclk`` cycles.
+``apb_paddr[11:0]`` is a byte address, and ``apb_paddr[1:0]`` is ignored.
+
+Registers
+---------
+
+======  ==============  ======  ================  ======================
+offset  register        access  reset value       bits
+======  ==============  ======  ================  ======================
+0x000   ``CTRL``        W       reads 0           0 START, 1 HALT,
+                                                  2 IRQ_CLEAR
+0x004   ``STATUS``      R       see below         0 RUNNING, 1 DONE,
+                                                  2 CORE_RESET, 3 IRQ,
+                                                  4 START_PENDING
+0x008   ``START_PC``    RW      0x000             ``[9:0]`` start word
+0x00C   ``IRQ_ENABLE``  RW      0                 0 enable
+0x010   ``CYCLES``      R       0                 ``[31:0]`` cycle count
+0x014   ``ID``          R       0x52494745        ``[31:0]``
+======  ==============  ======  ================  ======================
+
+Other offsets read 0 and ignore writes without an error. Bits not listed read
+0. Writing 1 to a ``CTRL`` bit acts once, and writing 0 does nothing. The
+strobes apply to ``START_PC`` and ``IRQ_ENABLE``. Whether a ``CTRL`` write
+honours them is (to be confirmed from the RTL).
+
+After both resets ``STATUS`` reads 0 until the first start. It reflects the
+core through synchronizers, so it follows events in the core a few ``pclk``
+cycles later, and after ``presetn`` alone it shows the core as it is.
+
+================  ==========================================================
+``STATUS`` bit    set
+================  ==========================================================
+RUNNING           from the start command reaching the core until ``done``
+DONE              while ``done`` is high
+CORE_RESET        while the core is in reset
+IRQ               while ``irq`` is high
+START_PENDING     from the accepted START write until RUNNING is seen
+================  ==========================================================
+
+``CYCLES`` holds the number of ``clk`` cycles of the last run, from the start
+command to the rise of ``done``, and is valid while DONE is set. Its exact
+first and last cycle are (measured at RTL freeze).
+
+Errors
+------
+
+``apb_pslverr`` is high, and the write is ignored, for:
+
+* START or HALT while CORE_RESET is set,
+* START while RUNNING or START_PENDING is set.
+
+A HALT while the core is stopped is ignored without an error.
+
+Commands
+--------
+
+START copies ``START_PC`` and ``IRQ_ENABLE`` into the core, clears ``done``
+and ``irq``, and starts issue at the start word with both loop levels
+inactive. Registers, predicates, accumulators and AGU state keep their values
+from the previous run. The delay from the APB write to the first fetch is
+(measured at RTL freeze).
+
+HALT stops issue after the bundle in AL, and ``done`` rises once the pipeline
+has drained. IRQ_CLEAR clears ``irq`` and leaves ``done`` set.
+
+
+Status outputs
+==============
+
+``done`` is low after reset and from each start, and goes high once the front
+end has stopped (HALT executed or APB halt taken) and no bundle remains in the
+pipeline. ``irq`` is ``done`` gated with the copy of ``IRQ_ENABLE`` taken at
+start. It is cleared by IRQ_CLEAR or by the next start, and stays low until
+``done`` rises again.
+
+
+Resets at the ports
+===================
+
+=================  ============================  =============================
+port               ``rst_n`` low                 ``presetn`` low
+=================  ============================  =============================
+``fill_*``         ``fill_req_ready`` and        unaffected
+                   ``fill_rsp_valid`` low
+``done``, ``irq``  low                           unaffected
+``apb_*``          START and HALT answered with  no transfer accepted,
+                   ``apb_pslverr``, other        ``apb_pready`` low
+                   registers work
+=================  ============================  =============================
+
+``rst_n`` reaches the core three ``clk`` cycles after it falls, so the fill
+port can still accept a request in those cycles. Such a request is dropped,
+and a read accepted then gets no response. The minimum reset lengths are 9
+``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``, derived in
+the specification. The first transfer after a reset may start in the first
+cycle in which the port's ready is high again.
+
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can reach the same address
+or resource. "Order free" means the result is one of the orders shown and the
+testbench must accept either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - two slots of one bundle write one register or predicate
+     - the highest slot wins (LS0, LS1, M0, M1, M2)
+   * - a read one to three bundles after a write of the same register or predicate
+     - illegal program, the value read is order free
+   * - LS0 and LS1 access one macro, different addresses
+     - one stall cycle, LS0 first, both complete
+   * - LS0 stores and LS1 loads one address
+     - the load returns the stored word
+   * - LS0 loads and LS1 stores one address
+     - the load returns the old word
+   * - LS0 and LS1 store to one address
+     - the word of LS1 remains
+   * - a load or store with a false predicate on a busy macro
+     - no access and no conflict
+   * - core and fill request one macro in one cycle
+     - the core goes first, and the fill half waits (forced after 16 cycles, stall of one cycle)
+   * - core and fill on one data address
+     - order free, the core sees the old or the new word, and a fill read returns the word before or after the core store
+   * - the two halves of one fill write beat
+     - each half lands on its own cycle, so a load may see one half new and one old
+   * - fill write to a program-buffer line being fetched
+     - order free, the bundle executes the old or the new line
+   * - forced fill grant to the program buffer and fetch
+     - the fill goes first, fetch retries the line next cycle
+   * - fill read after fill write, same address
+     - the read returns the written data
+   * - fill write after fill read, same address
+     - the read returns the old data
+   * - START during a stall or a loop
+     - rejected with ``apb_pslverr``, because RUNNING is set
+   * - START while stopped, during a fill transfer
+     - accepted, fill and core share the macros
+   * - HALT during a stall
+     - the bundle held in AL issues when the stall ends, nothing after it
+   * - HALT during a loop
+     - the remaining iterations are dropped, the next START begins at ``START_PC``
+   * - HALT during a fill transfer
+     - the transfer completes
+   * - START or HALT during a core reset
+     - rejected with ``apb_pslverr``
+   * - core reset during a fill transfer
+     - the request is dropped and any response lost
+   * - core reset during a run
+     - the run ends at once, ``done`` stays low
+   * - APB reset during a run
+     - the run continues and ``done`` rises
+   * - START and HALT set in one ``CTRL`` write
+     - (to be confirmed from the RTL)
+   * - IRQ_CLEAR in the cycle ``done`` rises
+     - (to be confirmed from the RTL)

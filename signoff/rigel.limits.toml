@@ -1,0 +1,80 @@
+# Rigel-DSP limits, from the requirements and the architecture plan
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 64000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 7.3
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.30
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "done"
+modes = ["func"]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[goal]]
+figure = "bench_macs_per_cycle"
+min = 6.0
