@@ -1,0 +1,43 @@
+# Rigel-DSP block: tests, flow and hand-off views
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/rigel.toml
+
+include flow/flow.mk
+
+.PHONY: all test model-test cases cases-check bench ci early floorplan-check signoff views clean
+
+all: gds
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# Testbench inputs, generated from tests/cases/*.s
+cases:
+	$(PYTHON) tests/make_cases.py
+
+cases-check:
+	$(PYTHON) tests/make_cases.py --check
+
+# RTL testbench and mutants through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
+
+# Placed design against its constraints and floorplan targets
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RIGEL_BUILD)/3_place.odb
+
+floorplan-check: place
+	$(PYTHON) flow/check_floorplan.py $(RIGEL_BUILD)/3_place.odb
+
+# What CI runs on every landing
+ci: model-test cases-check bench early floorplan-check
+
+# Full rebuild and sign-off
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/*

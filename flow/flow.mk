@@ -1,0 +1,103 @@
+# Rigel-DSP physical flow: ORFS synthesis, then our own OpenROAD stages.
+# Included by the top-level Makefile and run from the repository root.
+
+RIGEL_BUILD ?= build/rigel
+RIGEL_THREADS ?= 8
+MAC_SLOTS ?= 2
+RIGEL_RTL ?= rtl/rigel_pkg.sv $(filter-out rtl/rigel_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+RIGEL_LOGS = $(RIGEL_BUILD)/logs
+RIGEL_REPORTS = $(RIGEL_BUILD)/reports
+RIGEL_STAMPS = $(RIGEL_BUILD)/stamps
+RIGEL_ORFS = $(RIGEL_BUILD)/orfs
+RIGEL_ORFS_RESULTS = $(RIGEL_ORFS)/results/ihp-sg13g2/rigel/base
+FLOW_SDC = constraints/rigel_flow.sdc
+STAMP = python3 flow/stamp.py
+STAGE_SCRIPTS = flow/settings.tcl flow/scripts/load.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+
+# One stage: input database, output database, script, log and report folder
+define run_stage
+	@mkdir -p $(RIGEL_LOGS) $(RIGEL_REPORTS)
+	STAGE_INPUT=$(1) STAGE_OUTPUT=$(2).tmp STAGE_REPORTS=$(RIGEL_REPORTS) RIGEL_SDC=$(FLOW_SDC) \
+	  openroad -threads $(RIGEL_THREADS) -no_init -no_splash -exit $(3) > $(RIGEL_LOGS)/$(4).log 2>&1 \
+	  || (tail -20 $(RIGEL_LOGS)/$(4).log; exit 1)
+	mv $(2).tmp $(2)
+endef
+
+.PHONY: synth floorplan place cts route final gds def FORCE
+synth: $(RIGEL_BUILD)/1_synth.v
+floorplan: $(RIGEL_BUILD)/2_floorplan.odb
+place: $(RIGEL_BUILD)/3_place.odb
+cts: $(RIGEL_BUILD)/4_cts.odb
+route: $(RIGEL_BUILD)/5_route.odb
+final: $(RIGEL_BUILD)/6_final.odb
+gds: $(RIGEL_BUILD)/6_final.gds
+def: $(RIGEL_BUILD)/6_final.def
+FORCE:
+
+# Stamps, each chained to the one before
+$(RIGEL_STAMPS)/1_synth: FORCE
+	@$(STAMP) $@ $(RIGEL_RTL) flow/config.mk $(FLOW_SDC) --value MAC_SLOTS=$(MAC_SLOTS)
+$(RIGEL_STAMPS)/2_floorplan: $(RIGEL_STAMPS)/1_synth FORCE
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/grid.tcl
+$(RIGEL_STAMPS)/3_place: $(RIGEL_STAMPS)/2_floorplan FORCE
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/place.tcl flow/scripts/regfile_group.tcl \
+	  flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/scripts/route_layers.tcl \
+	  flow/scripts/repair.tcl
+$(RIGEL_STAMPS)/4_cts: $(RIGEL_STAMPS)/3_place FORCE
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/cts.tcl flow/scripts/regfile_group.tcl flow/scripts/repair.tcl
+$(RIGEL_STAMPS)/5_route: $(RIGEL_STAMPS)/4_cts FORCE
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/route_layers.tcl
+$(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_route FORCE
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/final.tcl
+$(RIGEL_STAMPS)/6_gds: $(RIGEL_STAMPS)/6_final FORCE
+	@$(STAMP) $@ $<
+
+# Synthesis through ORFS. The stamp decides, so ORFS starts clean each time.
+# Yosys abc hangs where TMPDIR is long.
+$(RIGEL_BUILD)/1_synth.v: $(RIGEL_STAMPS)/1_synth
+	@mkdir -p $(RIGEL_LOGS) $(RIGEL_REPORTS)
+	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(abspath $(RIGEL_ORFS)) NUM_CORES=$(RIGEL_THREADS) MAC_SLOTS=$(MAC_SLOTS) \
+	  RTL_FILES="$(abspath $(RIGEL_RTL))" clean_synth synth > $(RIGEL_LOGS)/1_synth.log 2>&1 \
+	  || (tail -20 $(RIGEL_LOGS)/1_synth.log; exit 1)
+	cp $(RIGEL_ORFS)/reports/ihp-sg13g2/rigel/base/synth_stat.txt $(RIGEL_REPORTS)/1_synth_stat.txt
+	cp $(RIGEL_ORFS_RESULTS)/1_synth.odb $(RIGEL_BUILD)/1_synth.odb
+	cp $(RIGEL_ORFS_RESULTS)/1_2_yosys.v $@
+
+$(RIGEL_BUILD)/2_floorplan.odb: $(RIGEL_STAMPS)/2_floorplan | $(RIGEL_BUILD)/1_synth.v
+	$(call run_stage,$(RIGEL_BUILD)/1_synth.odb,$@,flow/scripts/floorplan.tcl,2_floorplan)
+
+$(RIGEL_BUILD)/3_place.odb: $(RIGEL_STAMPS)/3_place | $(RIGEL_BUILD)/2_floorplan.odb
+	$(call run_stage,$(RIGEL_BUILD)/2_floorplan.odb,$@,flow/scripts/place.tcl,3_place)
+	STAGE_INPUT=$@ STAGE_REPORTS=$(RIGEL_REPORTS) RIGEL_SDC=$(FLOW_SDC) \
+	  openroad -threads $(RIGEL_THREADS) -no_init -no_splash -exit flow/scripts/place_report.tcl \
+	  > $(RIGEL_LOGS)/3_place_report.log 2>&1
+
+$(RIGEL_BUILD)/4_cts.odb: $(RIGEL_STAMPS)/4_cts | $(RIGEL_BUILD)/3_place.odb
+	$(call run_stage,$(RIGEL_BUILD)/3_place.odb,$@,flow/scripts/cts.tcl,4_cts)
+
+$(RIGEL_BUILD)/5_route.odb: $(RIGEL_STAMPS)/5_route | $(RIGEL_BUILD)/4_cts.odb
+	$(call run_stage,$(RIGEL_BUILD)/4_cts.odb,$@,flow/scripts/route.tcl,5_route)
+
+$(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/5_route.odb
+	$(call run_stage,$(RIGEL_BUILD)/5_route.odb,$@,flow/scripts/final.tcl,6_final)
+
+$(RIGEL_BUILD)/6_final.def $(RIGEL_BUILD)/6_final.v: $(RIGEL_BUILD)/6_final.odb
+
+# GDS with the platform's KLayout setup. The LEF paths in the layer file count
+# from the DEF's folder, so the file is generated beside the DEF.
+$(RIGEL_BUILD)/6_final.gds: $(RIGEL_STAMPS)/6_gds | $(RIGEL_BUILD)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output $(RIGEL_BUILD)/klayout.lyt \
+	  --lef-files $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef) \
+	  --reference-dir $(abspath $(RIGEL_BUILD)) \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+	klayout -zz -rd design_name=rigel -rd in_def=$(RIGEL_BUILD)/6_final.def \
+	  -rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)" \
+	  -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(RIGEL_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(RIGEL_LOGS)/6_gds.log 2>&1 \
+	  || (tail -20 $(RIGEL_LOGS)/6_gds.log; exit 1)
+	mv $@.tmp $@

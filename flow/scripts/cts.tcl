@@ -1,0 +1,129 @@
+# Clock trees for clk and pclk, early SRAM clocks, setup and hold repair
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] regfile_group.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+set block [ord::get_db_block]
+set group [$block findGroup regfile]
+
+# SRAM clock pins leave the tree builder's sinks. It would balance them with
+# the flops, and we want them early.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  dict set sram_clocks [$inst getName] [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
+# The tree. The PDK's fanout limit of 8 holds on clock nets too.
+repair_clock_inverters
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list [list $cts_buffer sg13g2_buf_4] \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter 60 -distance_between_buffers $cts_buffer_distance \
+  -repair_clock_nets -apply_ndr none
+
+# Port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(RIGEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each SRAM clock gets a buffer of its own beside A_CLK, fed from the tree
+# net whose arrival at the slow corner comes closest to the flops' mean
+# arrival less the advance. The buffer keeps the edge at A_CLK sharp.
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set target [expr {[dict get $clock_means slow] - $sram_clock_advance * 1e-9}]
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set buffer_delay 0.12e-9
+set wire_delay 0.2e-12
+# Taps come from the ungated clk tree only: nets reached from the clk port
+# through buffers and inverters, never through a clock gate or the mux.
+set tree_nets [list [[$block findBTerm clk] getNet]]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach iterm [[lindex $tree_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+    if {$output ne "NULL" && [lsearch -exact $tree_nets $output] < 0} {
+      lappend tree_nets $output
+    }
+  }
+}
+set taps {}
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set inst [$driver getInst]
+  set pin [sta::find_pin [$inst getName]/X]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} continue
+  lassign [cell_centre $inst] x y
+  lappend taps [list $net [dict get $times clk slow] $x $y]
+}
+dict for {name entry} $sram_clocks {
+  lassign $entry pin root_net
+  set inst [$block findInst $name]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_error 1.0
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set error [expr {abs($arrival + $buffer_delay + $distance * $wire_delay - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    set best $root_net
+  }
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $cts_buffer] sram_clock_buffer_[string map {.sram ""} $name]]
+  set local [odb::dbNet_create $block sram_clock_[string map {.sram ""} $name]]
+  $local setSigType CLOCK
+  [$driver findITerm A] connect $best
+  [$driver findITerm X] connect $local
+  $pin connect $local
+  # Outside the halo on the pin face: below an R0 macro, above an MX one
+  set offset [ord::microns_to_dbu [expr {$sram_pin_halo + 5.0}]]
+  if {[$inst getOrient] eq "MX"} {
+    $driver setLocation $pin_x [expr {$pin_y + $offset}]
+  } else {
+    $driver setLocation $pin_x [expr {$pin_y - $offset}]
+  }
+  $driver setPlacementStatus PLACED
+  $driver setSourceType TIMING
+  puts "SRAM clock $name from [$best getName]"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -clock clk > $::env(STAGE_REPORTS)/4_cts_latency.rpt
+
+# Setup, then hold at both corners. Shift paths are repaired too, because
+# the flow constraints leave scan_en free.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+if {[remove_rebuffer_runs $block] > 0} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
+}
+repair_timing -hold -hold_margin $hold_margin
+join_regfile_group $block $group [regfile_members $block $regfile_module.]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 1 -format full_clock_expanded \
+    > $::env(STAGE_REPORTS)/4_cts_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 1 -format full_clock_expanded \
+    > $::env(STAGE_REPORTS)/4_cts_hold_$corner.rpt
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,43 @@
+# Rigel-DSP implementation settings, by stage
+
+# Floorplan
+set core_width 1610.0
+set core_height 1070.0
+set core_margin 10.0
+set target_utilization 56.0
+set sram_pin_halo 10.0
+set sram_halo 10.0
+set program_buffer_gap 15.0
+set bank_channel 120.0
+
+# Pins
+set south_pins {fill_* done irq}
+set centre_pins {clk rst_n}
+set west_pins {apb_* pclk presetn}
+set east_pins {scan_*}
+
+# Scan
+set scan_chains 8
+
+# Placement
+set place_density 0.62
+set regfile_module u_execute.u_regfile
+set regfile_density 0.45
+set regfile_padding 1
+set regfile_density_cap 0.55
+set regfile_centre {815.0 640.0}
+set regfile_aspect 1.3
+
+# Clock tree
+set cts_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_buffer_distance 100.0
+set sram_clock_advance 0.5
+set hold_margin 0.05
+set setup_margin 0.0
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set routing_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

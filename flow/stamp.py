@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+"""Rewrite a stage's stamp only when the content of its inputs changes.
+
+Make then reruns a stage when its scripts, settings, sources or upstream
+stamps differ in content, not when a file was merely touched.
+"""
+import argparse
+import hashlib
+import pathlib
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stamp", type=pathlib.Path)
+    parser.add_argument("inputs", nargs="*", type=pathlib.Path)
+    parser.add_argument("--value", action="append", default=[],
+                        help="a setting that is hashed with the files, such as NAME=VALUE")
+    arguments = parser.parse_args()
+
+    digest = hashlib.sha256()
+    for value in arguments.value:
+        digest.update(f"value {value}\n".encode())
+    for path in arguments.inputs:
+        if not path.is_file():
+            sys.exit(f"stamp: input {path} is missing")
+        digest.update(f"file {path}\n".encode())
+        digest.update(hashlib.sha256(path.read_bytes()).hexdigest().encode())
+    text = digest.hexdigest() + "\n"
+
+    if arguments.stamp.is_file() and arguments.stamp.read_text() == text:
+        return
+    arguments.stamp.parent.mkdir(parents=True, exist_ok=True)
+    arguments.stamp.write_text(text)
+    print(f"stamp: {arguments.stamp.name} changed")
+
+
+if __name__ == "__main__":
+    main()
