@@ -26,6 +26,9 @@ module rigel_tb;
   localparam logic [7:0] K_IDLE = 8'h13;
   localparam logic [7:0] K_PORTS = 8'h14;
   localparam logic [7:0] K_HOLD = 8'h15;
+  localparam logic [7:0] K_BG_DRAIN_READ = 8'h16;
+  localparam logic [7:0] K_HELD_PAIR = 8'h17;
+  localparam logic [7:0] K_BG_HELD_PAIR = 8'h18;
   localparam logic [7:0] K_END = 8'hFF;
 
   localparam logic [11:0] CTRL = 12'h000;
@@ -44,6 +47,7 @@ module rigel_tb;
   real clk_period = 7.30;
   real pclk_period = 20.0;
   real pclk_phase = 3.1;
+  bit pclk_hold = 1'b0;
 
   // Ports
   logic fill_req_valid = 1'b0;
@@ -70,6 +74,10 @@ module rigel_tb;
   logic scan_mode = 1'b0;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
+
+  // APB is clocked by clk in scan_mode
+  logic apb_clock;
+  assign apb_clock = scan_mode ? clk : pclk;
 
   rigel dut (
     .clk(clk),
@@ -140,7 +148,9 @@ module rigel_tb;
   initial begin
     #(pclk_phase);
     forever begin
-      pclk = ~pclk;
+      if (pclk || !pclk_hold) begin
+        pclk = ~pclk;
+      end
       #(pclk_period / 2.0);
     end
   end
@@ -204,7 +214,7 @@ module rigel_tb;
   int busy_cycles = 0;
   int rsp_low_percent = 0;
   int hold_cycles = 0;
-  longint baseline[2] = '{-1, -1};
+  longint baseline[3] = '{-1, -1, -1};
   logic [63:0] captured[int];
   int background_beats = 0;
   longint background_first = -1;
@@ -213,6 +223,11 @@ module rigel_tb;
   bit reset_window = 1'b0;
   bit ports_judged = 1'b0;
   int flushes = 0;
+  bit drain_expected = 1'b0;
+  int drain_distance = 0;
+  int drain_waits = 0;
+  longint drain_mark = -1;
+  longint last_transfer = -1;
 
   always @(negedge clk) begin
     if (!fill_busy) begin
@@ -220,8 +235,11 @@ module rigel_tb;
       if (fill_queue.size() > 0) begin
         if (fill_queue[0].gap > 0) begin
           fill_queue[0].gap--;
-        end else if (fill_queue[0].timed == 0 || expected.size() == 0) begin
+        end else if (fill_queue[0].timed == 0 || fill_queue[0].timed >= 4 || expected.size() == 0) begin
           current = fill_queue.pop_front();
+          if (current.timed == 6) begin
+            hold_cycles = current.low;
+          end
           fill_req_write = current.write;
           fill_req_addr = current.address;
           fill_req_wdata = current.write ? current.data : $urandom();
@@ -317,7 +335,33 @@ module rigel_tb;
         fail($sformatf("forced grant took %0d extra cycles, expected %0d to %0d",
                        latency - baseline[head.klass], head.low, head.high));
       end
+    end else if (head.timed == 4) begin
+      baseline[head.klass] = cycle - last_transfer;
+      $display("held read, idle core, class %0d: %0d cycles after the response before it",
+               head.klass, cycle - last_transfer);
+    end else if (head.timed == 5) begin
+      $display("held read with the macro busy, class %0d: %0d cycles after the response before it",
+               head.klass, cycle - last_transfer);
+      if (baseline[head.klass] < 0) begin
+        fail("held read without an idle figure");
+      end else if (cycle - last_transfer - baseline[head.klass] < head.low
+                   || cycle - last_transfer - baseline[head.klass] > head.high) begin
+        fail($sformatf("held read took %0d extra cycles, expected %0d to %0d",
+                       cycle - last_transfer - baseline[head.klass], head.low, head.high));
+      end
+    end else if (head.timed == 3) begin
+      // A read that waited was granted no later than the first cycle after the last core access
+      // to its macro, so its response less the idle latency marks that cycle or an earlier one.
+      if (baseline[head.klass] < 0) begin
+        fail("drain read without an idle latency");
+      end else if (latency > baseline[head.klass]) begin
+        drain_waits++;
+        if (cycle - baseline[head.klass] > drain_mark) begin
+          drain_mark = cycle - baseline[head.klass];
+        end
+      end
     end
+    last_transfer = cycle;
   endtask
 
   task automatic fill_push(input fill_op_t op);
@@ -364,17 +408,17 @@ module rigel_tb;
     completed = 1'b0;
     rdata = '0;
     error = 1'b0;
-    @(negedge pclk);
+    @(negedge apb_clock);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write ? wdata : $urandom();
     apb_pstrb = write ? strobes : 4'h0;
-    @(negedge pclk);
+    @(negedge apb_clock);
     apb_penable = 1'b1;
     forever begin
-      @(posedge pclk);
+      @(posedge apb_clock);
       if (!presetn) begin
         break;
       end
@@ -390,7 +434,7 @@ module rigel_tb;
         break;
       end
     end
-    @(negedge pclk);
+    @(negedge apb_clock);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     if (completed && waits > 0 && !apb_after_reset) begin
@@ -509,6 +553,23 @@ module rigel_tb;
     end
   endtask
 
+  // The HALT bundle makes the last access and passes E1 to WB before done may rise
+  task automatic check_drain(input longint end_cycle);
+    if (drain_waits == 0) begin
+      fail("no drain read waited on the core");
+    end else begin
+      $display("done rose %0d cycles after the last fill wait on the core (%0d reads waited)",
+               end_cycle - drain_mark, drain_waits);
+      if (end_cycle - drain_mark < drain_distance) begin
+        fail($sformatf("done rose %0d cycles after the last core access, expected at least %0d",
+                       end_cycle - drain_mark, drain_distance));
+      end
+    end
+    drain_expected = 1'b0;
+    drain_waits = 0;
+    drain_mark = -1;
+  endtask
+
   task automatic run_program(input int start_word, input int delay, input longint macs);
     logic [31:0] count;
     longint end_cycle;
@@ -519,6 +580,9 @@ module rigel_tb;
     wait_done(delay, 200000);
     end_cycle = done_cycle;
     fill_sync(20000);
+    if (drain_expected) begin
+      check_drain(end_cycle);
+    end
     wait_status(32'h2, 32'h2, 20);
     apb_read(CYCLES, count);
     run_cycles[runs] = count;
@@ -760,6 +824,55 @@ module rigel_tb;
     wait_status(32'h0, 32'h15, 400);
   endtask
 
+  // The START crosses before presetn acts on the clk side, and the core must keep the
+  // IRQ_ENABLE of the accepted write although the APB flops are cleared before it copies them.
+  task automatic start_in_reset(input int start_word);
+    logic [31:0] ignored;
+    logic error;
+    bit completed;
+    apb_write(IRQ_ENABLE, 32'h1, 4'hF, 1'b0);
+    apb_write(START_PC, 32'(start_word), 4'hF, 1'b0);
+    fork
+      apb_transfer(1'b1, CTRL, 32'h1, 4'hF, ignored, error, completed);
+      begin
+        @(negedge pclk);
+        @(posedge pclk);
+        #(17.0);
+        $display("presetn low 17 ns after the setup edge of a START write, clk cycle %0d", cycle);
+        presetn = 1'b0;
+        repeat (4) @(posedge pclk);
+        #(1.0);
+        presetn = 1'b1;
+      end
+    join
+    if (completed) begin
+      fail("START write completed through presetn");
+    end
+    wait_done(0, 200000);
+    if (irq !== 1'b1) begin
+      fail("irq low after a run started with IRQ_ENABLE set");
+    end
+  endtask
+
+  // Switch the APB clock while both clk and pclk are low, so that the mux makes no edge
+  task automatic scan_clocking(input bit enable, input bit apb_reset);
+    pclk_hold = 1'b1;
+    wait (!pclk);
+    @(negedge clk);
+    scan_mode = enable;
+    $display("scan_mode %b at clk cycle %0d, pclk %s", enable, cycle, enable ? "stopped" : "running");
+    // The synchronizer is bypassed, but the clk side still needs the 80 ns minimum to mask the
+    // toggle change, so presetn stays low for 11 clk cycles.
+    if (apb_reset) begin
+      presetn = 1'b0;
+      repeat (11) @(negedge clk);
+      presetn = 1'b1;
+    end
+    if (!enable) begin
+      pclk_hold = 1'b0;
+    end
+  endtask
+
   task automatic halt_mid(input int start_word, input int delay);
     start_core(start_word, 1'b0);
     wait_clk(delay);
@@ -813,6 +926,25 @@ module rigel_tb;
         end
         K_BG_READ: begin
           background.push_back('{int'(gap), 1'b0, address[9:0], data, mask, 0, 0, 0, 0, 1'b0, 1'b1});
+        end
+        K_BG_DRAIN_READ: begin
+          background.push_back('{int'(gap), 1'b0, address[9:0], data, mask, 3, int'(aux[23:16]),
+                                 int'(aux[7:0]), 0, 1'b0, 1'b1});
+          drain_expected = 1'b1;
+          drain_distance = int'(aux[7:0]);
+        end
+        // The first read holds fill_rsp_ready low, so the second one is accepted but may
+        // not start until the first response has been taken.
+        K_HELD_PAIR: begin
+          fill_push('{0, 1'b0, address[9:0], data, '1, 6, 0, int'(aux[7:0]), 0, 1'b0, 1'b0});
+          fill_push('{0, 1'b0, 10'(address[9:0] + 10'd1), mask, '1, 4, int'(aux[23:16]), 0, 0, 1'b0,
+                      1'b0});
+        end
+        K_BG_HELD_PAIR: begin
+          background.push_back('{int'(gap), 1'b0, address[9:0], data, '1, 6, 0, int'(aux[7:0]), 0, 1'b0,
+                                 1'b1});
+          background.push_back('{0, 1'b0, 10'(address[9:0] + 10'd1), mask, '1, 5, int'(aux[23:16]),
+                                 int'(aux[15:8]), int'(aux[15:8]), 1'b0, 1'b1});
         end
         K_BG_TIMED_READ: begin
           background.push_back('{int'(gap), 1'b0, address[9:0], data, mask, 2, int'(aux[23:16]),
@@ -894,6 +1026,8 @@ module rigel_tb;
             3: apb_reset_mid(int'(address), int'(data[15:0]), int'(data[31:16]));
             4: minimum_reset(data[0], data[1], data[2]);
             5: crossing_reset(int'(address), int'(data[15:0]), int'(data[17:16]));
+            6: start_in_reset(int'(address));
+            7: scan_clocking(data[0], data[1]);
             default: fail($sformatf("unknown procedure %0d", aux[7:0]));
           endcase
         end

@@ -53,6 +53,18 @@ $readmemh. Lines starting with // are comments.
     0x13  IDLE            wait aux clock cycles
     0x14  PORTS           done and irq compared with data[1:0] under mask[1:0]
     0x15  HOLD            hold fill_rsp_ready low for aux cycles, without waiting
+    0x16  BG_DRAIN_READ   queued read of a macro that the program uses up to its HALT
+                          bundle; done must rise at least aux[7:0] cycles after the
+                          latest response of such a read that waited, less the idle
+                          latency of class aux[23:16]
+    0x17  HELD_PAIR       fill read of address with fill_rsp_ready held low for
+                          aux[7:0] cycles from its issue, then a read of address+1
+                          that waits behind it; the second response, counted from
+                          the first, sets the idle figure of class aux[23:16];
+                          data is the first word and mask the second
+    0x18  BG_HELD_PAIR    the same pair queued for the next run, where the second
+                          response must come exactly aux[15:8] cycles later than
+                          the idle figure
     0xFF  END
 
 Procedures of STEP (data[15:0] is a delay in clock cycles from the START write):
@@ -68,6 +80,10 @@ Procedures of STEP (data[15:0] is a delay in clock cycles from the START write):
        traffic and a started core first
     5  START of the loaded program at address, then data[17:16] (1 rst_n,
        2 presetn) at minimum length data[15:0] cycles after the START write
+    6  IRQ_ENABLE set and START at address, with presetn falling in the access
+       phase of the START write, then wait for done and demand irq
+    7  scan_mode to data[0] with pclk stopped while it is set, and with
+       data[1] presetn low for 11 clk cycles (the 80 ns minimum) after the switch
 """
 
 import argparse
@@ -89,7 +105,8 @@ KIND = {
     "BG_TIMED_READ": 0x06, "TIMED_READ": 0x07, "DELTA": 0x08, "RATE": 0x09,
     "SYNC": 0x0A, "CONFIG": 0x0B, "PREFIX": 0x0C, "PREFIX_CHECK": 0x0D,
     "APB_WRITE": 0x0E, "APB_READ": 0x0F, "STEP": 0x10, "START": 0x11,
-    "WAIT_DONE": 0x12, "IDLE": 0x13, "PORTS": 0x14, "HOLD": 0x15, "END": 0xFF,
+    "WAIT_DONE": 0x12, "IDLE": 0x13, "PORTS": 0x14, "HOLD": 0x15, "BG_DRAIN_READ": 0x16,
+    "HELD_PAIR": 0x17, "BG_HELD_PAIR": 0x18, "END": 0xFF,
 }
 
 CTRL, STATUS, START_PC, IRQ_ENABLE, CYCLES, ID = 0x000, 0x004, 0x008, 0x00C, 0x010, 0x014
@@ -252,6 +269,15 @@ class Bench:
             elif kind == "BG_READ":
                 self.record("BG_READ", address, gap=wait, data=shadow.get(address, self.fill_value(address)),
                             mask=MASK64)
+            elif kind == "BG_HELD_PAIR":
+                hold, extra, klass = payload
+                self.record("BG_HELD_PAIR", address, gap=wait, aux=hold | (extra << 8) | (klass << 16),
+                            data=shadow.get(address, self.fill_value(address)),
+                            mask=shadow.get(address + 1, self.fill_value(address + 1)))
+            elif kind == "BG_DRAIN_READ":
+                distance, klass = payload
+                self.record("BG_DRAIN_READ", address, gap=wait, aux=distance | (klass << 16),
+                            data=shadow.get(address, self.fill_value(address)), mask=MASK64)
             else:
                 low, high, klass = payload
                 self.record("BG_TIMED_READ", address, gap=wait, aux=low | (high << 8) | (klass << 16),
@@ -501,6 +527,24 @@ def case_fill():
     bench.delta(quiet, reads, 3)
     bench.check_changed()
 
+    # a read behind an untaken response counts its 16 cycles from the cycle it may start
+    bench.record("HELD_PAIR", x_row(170), aux=40 | (2 << 16), data=bench.row_value(170),
+                 mask=bench.row_value(171))
+    bench.record("SYNC")
+    bench.background.append(("BG_HELD_PAIR", 40, x_row(170), (40, 16, 2)))
+    held = bench.run()
+    bench.delta(quiet, held, 2)
+    bench.check_changed()
+
+    # done only after the HALT bundle has left WB, four stages after its last dx0 access
+    bench.record("TIMED_READ", x_row(150), aux=0, data=bench.row_value(150), mask=MASK64)
+    bench.record("SYNC")
+    bench.program("drain_x.s", count=12)
+    for index in range(24):
+        bench.background.append(("BG_DRAIN_READ", 0, x_row(160 + index % 8), (4, 0)))
+    bench.run(delay=30)
+    bench.check_changed()
+
     # forced program-buffer grants during an aligned loop
     image = bench.program("pb_loop.s", count=250)
     bench.record("TIMED_READ", 0x1F0, aux=1 << 16, data=bench.fill_value(0x1F0), mask=MASK64)
@@ -657,6 +701,31 @@ def case_apb():
     bench.forget(range(480, 512))
     bench.program("reset_short.s")
     bench.run()
+    bench.check_changed()
+
+    # APB on clk in scan_mode, where presetn reaches the registers without its synchronizer
+    bench.record("STEP", aux=7, data=0b01)
+    bench.apb_read(ID, RIGEL_ID)
+    bench.apb_write(START_PC, 0x2B5)
+    bench.apb_write(IRQ_ENABLE, 1)
+    bench.apb_read(START_PC, 0x2B5)
+    bench.apb_read(IRQ_ENABLE, 1)
+    bench.record("STEP", aux=7, data=0b11)
+    bench.apb_read(START_PC, 0)
+    bench.apb_read(IRQ_ENABLE, 0)
+    bench.apb_read(STATUS, 0b00010, 0x1F)
+    bench.apb_write(IRQ_ENABLE, 1)
+    bench.program("loop_short.s", count=2)
+    bench.run()
+    bench.record("PORTS", data=0b11, mask=0b11)
+    bench.apb_read(STATUS, 0b01010, 0x1F)
+    bench.apb_write(START_PC, 0x1C3, 0x1)
+    bench.apb_read(START_PC, 0x0C3)
+    bench.record("STEP", aux=7, data=0b00)
+    bench.apb_read(START_PC, 0x0C3)
+    bench.apb_read(IRQ_ENABLE, 1)
+    bench.apb_write(CTRL, 0b100)
+    bench.apb_write(IRQ_ENABLE, 0)
     bench.check_all()
     return bench
 
@@ -690,6 +759,18 @@ def case_resets():
     bench.apb_read(START_PC, 0)
     bench.apb_read(IRQ_ENABLE, 0)
     bench.apb_read(STATUS, 0b01010, 0x1F)
+    bench.record_changes(before)
+    bench.check_changed()
+    bench.apb_write(CTRL, 0b100)
+
+    # presetn after a START has crossed but before the core copies IRQ_ENABLE
+    bench.program("reset_short.s")
+    before = list(bench.machine.data)
+    bench.machine.run(0)
+    bench.record("STEP", 0, aux=6)
+    bench.record("PORTS", data=0b11, mask=0b11)
+    bench.apb_read(START_PC, 0)
+    bench.apb_read(IRQ_ENABLE, 0)
     bench.record_changes(before)
     bench.check_changed()
     bench.apb_write(CTRL, 0b100)
