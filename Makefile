@@ -6,7 +6,7 @@ SIGNOFF_CONFIG = signoff/rigel.toml
 
 include flow/flow.mk
 
-.PHONY: all test model-test cases cases-check bench ci early floorplan-check signoff views clean
+.PHONY: all model-test cases cases-check bench ci early floorplan-check scan-check four-state signoff clean
 
 all: gds
 
@@ -32,12 +32,22 @@ early: place
 floorplan-check: place
 	$(PYTHON) flow/check_floorplan.py $(RIGEL_BUILD)/3_place.odb
 
+# Own checks on the final netlist
+FINAL_NETLIST ?= $(RIGEL_BUILD)/6_final.v
+
+scan-check: $(FINAL_NETLIST)
+	$(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST)
+
+four-state: $(FINAL_NETLIST)
+	$(PYTHON) scripts/four_state_sim.py $(FINAL_NETLIST)
+
 # What CI runs on every landing
 ci: model-test cases-check bench early floorplan-check
 
 # Full rebuild and sign-off
-signoff: gds views
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) scan-check four-state
 
 clean:
 	rm -rf build/*
