@@ -9,8 +9,10 @@ fault found is listed with its failing case, and the specification carries
 each fix. A second round, made once the specification was written, covered the
 load path, result visibility, fill arbitration and resets.
 
-Testbench runs are named by their ``+test=`` argument. A flow run marked
-(pending) has not been set up yet.
+Testbench runs are named by their ``+test=`` argument and flow runs by their
+name in ``runs/runs.csv``. Every testbench run named here passed on the RTL,
+which was then built with ``MAC_SLOTS = 3``. An entry marked (pending) has not
+been run yet.
 
 First round
 ===========
@@ -32,7 +34,9 @@ First round
      - Each macro has a capture register, and each LS slot an in-order load
        queue behind it, so every word waits until its own bundle reaches E3.
      - ``+test=conflicts``: loads before, inside and after one conflict, two
-       conflicts in a row and a forced fill grant, against the model.
+       and three conflicts in a row and forced grants between the accesses of
+       a conflict (``conflict_mix.s``, ``conflict_pairs.s``), against the
+       model.
    * - R2
      - In straight-line code a stall holds F2 while the program buffer
        delivers the next line. The line queue drops line 8 and takes line 9
@@ -40,8 +44,9 @@ First round
      - high
      - F1 and F2 are not held by the stall. Fetch runs on line queue credits,
        so a line read during a stall lands in its reserved entry.
-     - ``+test=conflicts``: stalls in straight-line code at every bundle
-       length and line offset, issue order against the model trace.
+     - ``+test=random``, seeds 1 and 2: conflicting bundles of every length
+       at every line offset, and bundles of every length right after a
+       conflict, with fill traffic, against the model.
    * - R3
      - Two conflicting bundles in a row. The second registers its conflict
        while held in RD, the stall repeats every cycle and the core hangs. A
@@ -52,8 +57,10 @@ First round
        meets a conflict is granted one cycle later with its own stall cycle,
        so no fill half waits more than 17 cycles.
      - ``+test=conflicts``: a one-bundle loop that conflicts in every
-       iteration takes exactly two cycles a bundle. ``+test=fill``: a forced
-       grant timed onto a conflict.
+       iteration takes exactly two cycles a bundle, a body of three
+       conflicting bundles and one clean bundle exactly seven cycles, and fill
+       reads during the conflict loop 16 or 17 cycles more than on an idle
+       core.
    * - R4
      - A four-word loop bundle starting at word 1 spans two lines, so fetch
        delivers one bundle every two cycles and the loop gives three MACs per
@@ -61,8 +68,9 @@ First round
      - high
      - Loop bodies start at word 0 of a line, and the assembler pads in front
        of the LOOP bundle. An unaligned body runs correctly at the lower rate.
-     - ``+test=workload`` measures ``macs_per_cycle`` on an aligned loop.
-       ``+test=loops`` checks an unaligned loop's results and cycle count.
+     - ``+test=workload``: 6.00 MACs a cycle on the aligned loop with three
+       slots. ``+test=loops``: an unaligned body of four bundles takes five
+       cycles an iteration against four aligned, with the model's results.
    * - R5
      - Both loop levels end on one bundle. Fetch spends an outer iteration
        before the inner LOOP reaches AL, the refetch restores nothing, and a
@@ -82,8 +90,9 @@ First round
      - medium
      - A data-bank beat is granted as two 32-bit halves, each to its own
        macro in the first cycle that macro is free.
-     - ``+test=workload`` with fill traffic, reporting ``macs_per_cycle`` and
-       the fill rate.
+     - ``+test=workload`` with fill traffic: 6.00 MACs a cycle and 0.33 fill
+       beats a cycle with three slots. ``+test=fill``: forced data-bank
+       halves cost exactly 16 cycles of waiting.
    * - R7
      - ``presetn`` alone during a run changes the configuration under the
        core. ``rst_n`` alone leaves an APB start either lost or stalled for
@@ -92,17 +101,20 @@ First round
      - The core copies the configuration at each start. During a core reset
        APB answers start and halt with ``apb_pslverr`` and shows
        ``STATUS.CORE_RESET``.
-     - ``+test=resets``: each reset alone in mid-traffic, at its minimum
-       length and in each cycle of a crossing transfer.
+     - ``+test=resets``: each reset alone in mid-traffic, both at their
+       minimum lengths alone and together, and each in every one of the 16
+       ``clk`` cycles after a START write.
    * - R8
      - If three MAC slots measure over about 35,000 cells, the sizing rule
        picks two slots and the loop peak falls to four MACs per cycle.
      - medium
-     - The throughput target is two MACs per slot per cycle, and two slots
-       are accepted. Note that the specification's goal of 6.0 MACs per cycle
-       in the workload run is met only with three slots.
-     - Trial synthesis at ``MAC_SLOTS`` 2 and 3 with both counts in runs/
-       (pending).
+     - Three slots came to 39,017 logic cells and two to 29,534, so the block
+       is built with ``MAC_SLOTS = 2`` and peaks at four lane MACs a cycle, two
+       per slot. The specification's goal of 6.0 MACs a cycle in the workload
+       run cannot be met with two slots and stays open.
+     - Trial synthesis ``synth-m2`` and ``synth-m3``. The sign-off size check
+       counts 29,948 logic cells with two slots. The workload run with two
+       slots (pending).
    * - R9
      - At the estimate the core is 1,607 um wide, and the program buffer row
        with a 40 um gap needs 1,609 um.
@@ -110,8 +122,10 @@ First round
      - The gap is a dead end against the north edge and needs 15 um, so the
        row needs 1,584 um. The measured area decides between the row and a
        face-to-face pair.
-     - Floorplan from the measured area and the floorplan check in CI
-       (pending).
+     - Placements ``place-3`` and ``place-4`` keep the row in a 1,610 um core
+       at 54.1 % utilization. ``flow/check_floorplan.py`` passed on
+       ``place-3`` and failed on a copy with ``dx1`` mirrored. The outline at
+       RTL freeze (pending).
    * - R10
      - A channel flop a few microns from an SRAM input misses hold by up to
        0.76 ns at the slow corner and 0.39 ns at the fast corner, on 578
@@ -120,16 +134,19 @@ First round
      - The macros are clocked about 0.5 ns early, A_CLK gets a sharp edge,
        each byte's mask pins come from one strobe flop, and about 700 delay
        cells are budgeted.
-     - Placed and clock tree timing at both corners, reporting SRAM input
-       hold and the read path (pending).
+     - ``place-4``: SRAM input hold -0.692 ns slow and -0.288 ns fast before
+       repair. ``cts-3``: 0.056 ns slow and 0.051 ns fast after 236 hold
+       buffers, read path slack 0.407 ns slow. Timing with extracted
+       parasitics (pending).
    * - R11
      - A 100 um bank channel with the kit's 40 um halo leaves a 20 um strip,
        which cannot hold the bank's 214 flops.
      - medium
      - The channel is 120 um with a 10 um halo on the pin faces, which leaves
        100 um of rows against about 64 um needed.
-     - Floorplan check in CI for halos and channel width, and the channel
-       density of the first placement (pending).
+     - ``flow/check_floorplan.py`` checks halos and channel width, and passed
+       on ``place-3``. In ``place-4`` the channels are 27.1 % (bank X) and
+       25.3 % (bank Y) full.
 
 
 Second round
@@ -150,11 +167,13 @@ Second round
        C0 arrives, four words of one macro at once. One capture register and
        one skid register per macro hold two, so a word is lost.
      - high
-     - A per-slot in-order load queue sits behind the per-macro capture
-       registers. Only the bundles in E1, E2 and E3 can have words waiting in
-       one slot, so three entries per slot are enough, and the RTL asserts
-       that a queue never overflows.
-     - ``+test=conflicts`` with back-to-back conflicts and forced grants.
+     - Fixed by the load queue. A per-slot in-order queue sits behind the
+       per-macro capture registers. At most two stall cycles come in a row,
+       so only the bundles in E2 and E3 can have words queued, two entries
+       per slot are enough, and the RTL asserts that a queue never
+       overflows.
+     - ``+test=conflicts`` with back-to-back conflicts and forced grants
+       (``conflict_pairs.s``). No queue held more than two words.
    * - R13
      - ``li r1`` is followed two bundles later by a read of ``r1``. Without
        fill traffic the read comes two cycles after the write and sees the
@@ -162,9 +181,10 @@ Second round
        to four cycles after the write, where it sees the new value, so the
        result depends on the DMA.
      - high
-     - A read within three bundles of a write to the same register or
-       predicate is illegal. The model raises ``HazardError`` for it and the
-       assembler lists every place where it can occur.
+     - Fixed by the three-bundle rule. A read within three bundles of a write
+       to the same register or predicate is illegal. The model raises
+       ``HazardError`` for it and the assembler lists every place where it can
+       occur.
      - Model tests in ``model/test_model.py``. ``+test=bypass`` checks a read
        at exactly four bundles. ``+test=random`` uses only programs the model
        accepts.
@@ -173,31 +193,38 @@ Second round
        a tight loop. The forced grant and the F1 line read both load the
        macro's input flops in one cycle, and one of them is lost.
      - high
-     - The forced program-buffer grant blocks the F1 read in that cycle, and
-       fetch retries the line in the next cycle.
-     - ``+test=fill``: program-buffer fills during a run with forced grants,
-       issue order against the model.
+     - Fixed by letting the forced program-buffer grant block the F1 read in
+       that cycle. Fetch retries the line in the next cycle, and the core does
+       not stall.
+     - ``+test=fill``: during the one-line loop of ``pb_loop.s`` the
+       program-buffer reads are forced within 16 or 17 cycles, writes to
+       other lines land, and the loop's results stay right.
    * - R15
      - ``presetn`` pulses while the core runs. It clears the request toggle
        at once, and if the ``clk`` half of the crossing were cleared by
        ``presetn`` as well, or saw the toggle change unmasked, it would
        produce a start or halt pulse that nobody wrote.
      - high
-     - The running domain's half is never cleared by the other domain's
-       reset. It is masked by the other reset through a 2-flop synchronizer,
-       which arrives no later than the 3-flop synchronized toggle, and while
-       masked it follows the toggle without producing a command.
-     - ``+test=resets``: ``presetn`` alone during a run and in each cycle of
-       a command transfer. The run must finish with the model's results.
+     - Fixed by masking the receiving half and never clearing it
+       asynchronously. The core half of each crossing has no reset. It is
+       masked by the synchronized APB reset through two flops, which arrive no
+       later than the 3-flop synchronized toggle, and while masked it follows
+       the toggle without producing a command.
+     - ``+test=resets``: ``presetn`` alone during a run with fill and APB
+       traffic, 17 ns after the launch of a START, and in each of the 16
+       ``clk`` cycles after a START write. The runs finish with the model's
+       results.
    * - R16
      - ``rst_n`` falls just before a ``clk`` edge while a store is loaded in
        a data wrapper. An asynchronous clear changes the wrapper's address
        and enable flops as the macro samples them, and a wrong row can be
        written.
      - high
-     - The core reset asserts synchronously. Its synchronizer first blocks
-       every macro request at a clock edge, ``core_rst_n`` follows one cycle
-       later, and the wrapper input flops carry no reset.
-     - ``+test=resets``: ``rst_n`` at every phase of fill writes and stores,
-       with memory contents checked afterwards. The timing of the reset path
-       at the macros (pending).
+     - Fixed by the synchronous core reset and wrapper inputs without reset.
+       ``core_rst_n`` is a flop output behind a 2-flop synchronizer, so it
+       changes just after a ``clk`` edge, and every macro request is 0 a full
+       cycle before the wrapper flops sample it.
+     - ``+test=resets``: ``rst_n`` at eight consecutive phases of the store
+       loop with fill traffic, every row outside the program's and the
+       traffic's reach read back unchanged. Timing of the reset tree at
+       sign-off (pending).

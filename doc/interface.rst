@@ -7,7 +7,7 @@ Rigel-DSP interface notes
 control, and two status outputs. Every output except ``scan_out`` is driven
 directly by a flop. ``scan_out`` is tied low in the RTL and connected when the
 flow stitches the chains. The parameter ``MAC_SLOTS`` (2 or 3) changes nothing
-at the ports.
+at the ports, and the block is built with 2.
 
 
 Ports
@@ -99,6 +99,11 @@ on ``fill_req_valid`` in the same cycle, since both outputs come from flops.
   ``fill_rsp_ready`` is high.
 * No request is accepted and no response is offered while the core is in
   reset (``fill_req_ready`` and ``fill_rsp_valid`` are low).
+* ``fill_req_ready`` is low from the cycle after a request is accepted
+  through the cycle in which its last half is granted. On an idle core that
+  is one cycle, so the port takes at most one beat every two cycles.
+* A read is not started while the response of the read before it is still
+  offered, and it keeps ``fill_req_ready`` low while it waits.
 
 Write of one beat (accepted in cycle 1):
 
@@ -122,11 +127,14 @@ r+1    0          x          x         1          1          row 0 of Y
 r+2    0          x          x         0          x          x
 =====  =========  =========  ========  =========  =========  =============
 
-The read latency r - 1 depends on the core's use of the two macros. With both
-macros free it is (measured at RTL freeze), and each half waits at most 17
-cycles, so it is never more than (measured at RTL freeze). The cycles in which
-``fill_req_ready`` is low while a request or response is pending are
-(measured at RTL freeze).
+The read latency r - 1 depends on the core's use of the macros. On an idle
+core it is 5 cycles (bench run ``fill``). A fill half to a
+busy macro is forced after 16 waiting cycles, or 17 when the forced grant
+meets a conflict, so with the response register free a read of a data bank
+takes at most 22 cycles and a read of the program buffer at most 21. The
+waiting count of a read starts only once the response before it has been
+taken. The bench checks that a forced data-bank half takes exactly 16 cycles
+more than on an idle core, or 16 to 17 during a conflict loop.
 
 
 APB
@@ -155,8 +163,10 @@ offset  register        access  reset value       bits
 
 Other offsets read 0 and ignore writes without an error. Bits not listed read
 0. Writing 1 to a ``CTRL`` bit acts once, and writing 0 does nothing. The
-strobes apply to ``START_PC`` and ``IRQ_ENABLE``. Whether a ``CTRL`` write
-honours them is (to be confirmed from the RTL).
+byte strobes apply to every writable register. ``apb_pstrb[0]`` enables the
+three ``CTRL`` command bits, ``START_PC[7:0]`` and ``IRQ_ENABLE``, and
+``apb_pstrb[1]`` enables ``START_PC[9:8]``. A ``CTRL`` write with
+``apb_pstrb[0]`` low does nothing.
 
 After both resets ``STATUS`` reads 0 until the first start. It reflects the
 core through synchronizers, so it follows events in the core a few ``pclk``
@@ -165,16 +175,22 @@ cycles later, and after ``presetn`` alone it shows the core as it is.
 ================  ==========================================================
 ``STATUS`` bit    set
 ================  ==========================================================
-RUNNING           from the start command reaching the core until ``done``
+RUNNING           from the start command reaching the core until ``done``,
+                  read as synchronized ``running`` while synchronized
+                  ``done`` is low
 DONE              while ``done`` is high
-CORE_RESET        while the core is in reset
+CORE_RESET        while the core is in reset (``core_rst_n`` low)
 IRQ               while ``irq`` is high
-START_PENDING     from the accepted START write until RUNNING is seen
+START_PENDING     from the accepted START write until its acknowledge returns,
+                  including any wait for a HALT or IRQ_CLEAR in flight
 ================  ==========================================================
 
-``CYCLES`` holds the number of ``clk`` cycles of the last run, from the start
-command to the rise of ``done``, and is valid while DONE is set. Its exact
-first and last cycle are (measured at RTL freeze).
+``CYCLES`` holds the number of ``clk`` cycles of the last run. The counter
+counts every cycle in which the core's ``running`` flag is set, from the start
+cycle (the cycle in which the start pulse is high) to the last cycle before
+``done`` rises. It reads 0 unless DONE is set and no START is pending. In every
+bench run ``CYCLES`` was equal to the bench's own count from the START write
+to ``done``.
 
 Errors
 ------
@@ -184,7 +200,8 @@ Errors
 * START or HALT while CORE_RESET is set,
 * START while RUNNING or START_PENDING is set.
 
-A HALT while the core is stopped is ignored without an error.
+Such a write is ignored whole, so no command bit in it acts. A HALT while the
+core is stopped is ignored without an error.
 
 Commands
 --------
@@ -192,11 +209,30 @@ Commands
 START copies ``START_PC`` and ``IRQ_ENABLE`` into the core, clears ``done``
 and ``irq``, and starts issue at the start word with both loop levels
 inactive. Registers, predicates, accumulators and AGU state keep their values
-from the previous run. The delay from the APB write to the first fetch is
-(measured at RTL freeze).
+from the previous run. A START is launched at the ``pclk`` edge that ends the
+setup phase of its write. After the 3-flop synchronizer the core's start cycle
+begins 3 to 4 ``clk`` cycles after that edge, or one cycle later when the
+first synchronizer flop resolves late. The first line read (F1) is in the
+next cycle, and the first bundle reaches AL four cycles after the start cycle.
+These delays are read from the RTL and the bench does not check them.
 
 HALT stops issue after the bundle in AL, and ``done`` rises once the pipeline
 has drained. IRQ_CLEAR clears ``irq`` and leaves ``done`` set.
+
+The three commands cross to the core separately, so APB sends them in order:
+
+* A START waits until no HALT or IRQ_CLEAR is in flight, and START_PENDING
+  is set during that wait.
+* A HALT written with or after a START waits until the START has been
+  acknowledged, and then halts the run it started. A waiting HALT is dropped
+  once there is neither a run nor a pending START, so a HALT never reaches an
+  idle core.
+* An IRQ_CLEAR written with or after a pending START is dropped, because the
+  START clears ``irq`` itself. An IRQ_CLEAR written while another is in flight
+  merges with it.
+* A command that reaches the core while it is in reset is acknowledged and
+  ignored. In particular a START accepted within about 3 ``pclk`` cycles after
+  ``rst_n`` falls, before CORE_RESET is visible, is dropped without an error.
 
 
 Status outputs
@@ -223,12 +259,16 @@ port               ``rst_n`` low                 ``presetn`` low
                    registers work
 =================  ============================  =============================
 
-``rst_n`` reaches the core three ``clk`` cycles after it falls, so the fill
-port can still accept a request in those cycles. Such a request is dropped,
-and a read accepted then gets no response. The minimum reset lengths are 9
-``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``, derived in
-the specification. The first transfer after a reset may start in the first
-cycle in which the port's ready is high again.
+``rst_n`` reaches the core at the third ``clk`` edge after it falls, so the
+fill port can still accept a request in those cycles. Such a request is
+dropped, and a read accepted then gets no response. At power-up with
+``rst_n`` low, ``done`` and ``irq`` are unknown until that third edge. The
+minimum reset lengths are 9 ``clk`` cycles for ``rst_n`` and 4 ``pclk``
+cycles for ``presetn``, derived in the specification, and both clocks must run
+during either reset. The first transfer after a reset may start in the first
+cycle in which the port's ready is high again. An APB transfer that began
+while ``presetn`` was low is answered in its first cycle after the reset, and
+a ``presetn`` pulse alone leaves ``STATUS`` correct from that transfer on.
 
 
 Where requests meet
@@ -259,15 +299,15 @@ testbench must accept either.
    * - a load or store with a false predicate on a busy macro
      - no access and no conflict
    * - core and fill request one macro in one cycle
-     - the core goes first, and the fill half waits (forced after 16 cycles, stall of one cycle)
+     - the core goes first, and the fill half waits (forced after 16 waiting cycles with one stall cycle of the whole core, 17 when the forced grant meets a conflict)
    * - core and fill on one data address
      - order free, the core sees the old or the new word, and a fill read returns the word before or after the core store
    * - the two halves of one fill write beat
      - each half lands on its own cycle, so a load may see one half new and one old
-   * - fill write to a program-buffer line being fetched
-     - order free, the bundle executes the old or the new line
+   * - fill write to the program buffer while the core runs
+     - order free, fetch executes the old or the new words, because a line already in the line queue or being read is not read again. Software must not change code that the core is running.
    * - forced fill grant to the program buffer and fetch
-     - the fill goes first, fetch retries the line next cycle
+     - the fill goes first, fetch retries the line in the next cycle, and the core does not stall
    * - fill read after fill write, same address
      - the read returns the written data
    * - fill write after fill read, same address
@@ -283,14 +323,18 @@ testbench must accept either.
    * - HALT during a fill transfer
      - the transfer completes
    * - START or HALT during a core reset
-     - rejected with ``apb_pslverr``
+     - rejected with ``apb_pslverr`` once CORE_RESET is visible. A START accepted before that (about 3 ``pclk`` cycles after ``rst_n`` falls) is dropped without an error.
    * - core reset during a fill transfer
      - the request is dropped and any response lost
    * - core reset during a run
      - the run ends at once, ``done`` stays low
    * - APB reset during a run
      - the run continues and ``done`` rises
+   * - APB reset while a START is in flight
+     - order free, the run starts with the launch values or the START is dropped
    * - START and HALT set in one ``CTRL`` write
-     - (to be confirmed from the RTL)
-   * - IRQ_CLEAR in the cycle ``done`` rises
-     - (to be confirmed from the RTL)
+     - the START is sent first and the HALT once the START is acknowledged, so the run starts at ``START_PC`` and is halted when the HALT arrives, unless it has ended before
+   * - START and IRQ_CLEAR set in one ``CTRL`` write
+     - the IRQ_CLEAR is dropped, and the START clears ``irq``
+   * - IRQ_CLEAR reaching the core in the cycle in which the run finishes (``done`` rises at its end)
+     - the run wins, and ``irq`` rises with ``done`` if enabled

@@ -6,18 +6,22 @@ Rigel-DSP is the issue front end and MAC cluster of the VLIW audio DSP in an
 in-cabin voice processor. It is hardened as one flat block (``rigel``) on IHP
 SG13G2 and runs at 137 MHz (7.30 ns). The front end reads 128-bit lines from a
 program buffer of two 256x64 SRAMs, cuts them into bundles of one to five
-syllables and routes each syllable to one of five issue slots: two load/store
-slots (LS0, LS1) and three MAC slots (M0, M1, M2). The slots share a register
-file of 16 entries of 32 bits, built from flops, with eight read and five write
-ports. Samples and coefficients live in four 256x32 SRAMs, two per bank. A
+syllables and routes each syllable to its issue slot: two load/store slots
+(LS0, LS1) and the MAC slots M0 and M1 (and M2 in a three-slot build). The
+slots share a register file of 16 entries of 32 bits, built from flops, with
+two read ports for each MAC slot, one for each LS slot and a write port for
+each slot. Samples and coefficients live in four 256x32 SRAMs, two per bank. A
 64-bit fill port lets the chip's DMA read and write all six SRAMs, and APB
 configures, starts and halts the core.
 
 An FIR inner loop is the case the block is built for. Each bundle loads one
-sample and one coefficient pair and issues three MACs of two lanes each, so a
-conflict-free loop gives six MACs per cycle. The number of MAC slots is the
-parameter ``MAC_SLOTS`` (2 or 3, planned 3). With two slots the peak is four
-MACs per cycle.
+sample and one coefficient pair, and each MAC slot in it does two lane MACs.
+The number of MAC slots is the parameter ``MAC_SLOTS`` (2 or 3). The plan was
+three slots, but trial synthesis put three slots at 39,017 cells (see
+`Size`_), so the block is built with ``MAC_SLOTS = 2``. A conflict-free loop
+therefore peaks at four lane MACs a cycle. The specification's throughput goal
+of 6.0 MACs a cycle in the workload run needs the third slot, and it stays
+open.
 
 The bit-exact reference is the Python model in ``model/rigel_model.py``, and
 programs are written for it and for the testbench with the assembler in
@@ -42,22 +46,26 @@ AL      alignment, template decode, slot crossbar,
 DE      decode, read addresses, bypass selects
 RD      register read and bypass into the operand     address from the AGU, pointer post-modify,
         registers (issue)                             bank conflict check, macro request
-E1      multiply, partial products in carry-save      address and write data at the macro
+E1      multiply to carry-save, SIMD and compare      address and write data at the macro
 E2      final product add, Q1.31 saturation           macro read, data into the capture register
-E3      accumulate with saturation, extraction,       lane select and sign extension
-        SIMD result
+E3      accumulate with saturation, extraction        lane select and sign extension
 WB      register file write                           register file write
 ======  ============================================  ================================================
 
 A bundle issues in the cycle it spends in RD. A load issued in cycle t has its data in
 the WB register during t+4, so a MAC issued in t+4 takes it through the bypass.
-All five write ports write in WB, so every register result has the same
-latency.
+Every write port writes in WB, so every register result has the same latency.
 
 Accumulators are read and written only in E3, so two MACs in a row into one
 accumulator need no forwarding, and the 40-bit add with saturation is the only
 logic between the accumulator and itself. The multiplier is spread over E1 and
-E2 and never shares a cycle with the accumulate.
+E2 and never shares a cycle with the accumulate. It is a radix-4 Booth array of
+nine rows, reduced to carry-save in E1, and it was checked against the
+product rule for all 2^32 operand pairs. SIMD operations and compares are
+computed in E1 and travel down the product pipeline to WB, so their results
+have the same visibility as every other register result. MSU negation and the
+MUL select act in E2, which leaves E3 with the accumulator select, the 40-bit
+prefix adder with its carry-in, the clamp and the extraction.
 
 Bypass selects are computed in DE by comparing the bundle's read addresses with
 the write addresses of the bundle in E3, and they are registered. In RD the
@@ -197,9 +205,10 @@ the bundle is the two words 0x00110016 and 0x00001012.
 Note that the MAC in this bundle reads the old value of ``r1``. The load's data
 reaches a MAC four bundles later at the earliest.
 
-The FIR bundle ``ls0: ld r1, (a0)+1 ; ls1: ld r2, (a0)+1 ; m0: mac 0, r3, r4 ;
-m1: mac 1, r3, r4 ; m2: mac 0, r5, r6`` fills all five slots with template 15
-and uses 124 of its 128 bits.
+The FIR bundle of the two-slot block, ``ls0: ld r1, (a0)+1 ; ls1: ld r2,
+(a0)+1 ; m0: mac 0, r3, r4 ; m1: mac 1, r3, r4``, is template 12 and four
+words. A three-slot build adds ``m2: mac 0, r5, r6`` in template 15, which
+fills all five slots and uses 124 of the 128 bits.
 
 
 Result visibility
@@ -344,12 +353,13 @@ Stall and load queue
 ====================
 
 The conflict is found in RD and registered only when RD advances, so the stall
-that reaches the pipeline is a flop output (``stall``) at the start of E1. A
-bundle held in RD never stalls twice, and two conflicting bundles in a row cost
-one cycle each. The second source of a stall is a forced fill grant (see
-`Fill port`_), which also costs one cycle. When a conflict and a forced grant
-fall in the same cycle the conflict goes first and the forced grant follows
-one cycle later with its own stall cycle.
+that reaches the pipeline is a flop output (``stall``) at the start of E1. The
+check is made only while ``stall`` is 0, so a bundle held in RD never stalls
+twice, and two conflicting bundles in a row cost one cycle each. The second
+source of a stall is a forced fill grant (see `Fill port`_), which also costs
+one cycle. When a conflict and a forced grant fall due in the same cycle the
+conflict goes first, and the forced grant takes the next cycle with its own
+stall cycle.
 
 While ``stall`` is high, every stage register from AL to WB, the accumulators,
 the AGU state and the loop unit hold. F1 and F2 are not held. Fetch runs on
@@ -357,89 +367,83 @@ line queue credits, so a line read during a stall lands in the entry reserved
 for it. Each unit keeps its own copy of ``stall``, and the stall drives clock
 gate enables on whole register groups, a few hundred enables in all.
 
-A core macro request is made in the cycle in which its bundle leaves RD. Each
-stall cycle frees one extra request slot, which goes to LS1 of a conflicting
-bundle or to the forced fill half. A macro's read data is valid only until its
-next access, so every macro has a capture register next to it, which takes the
-read data in the cycle it is valid. Behind the capture registers each LS slot
-has an in-order load queue. A captured word whose bundle does not consume it
-in E3 in that cycle moves into its slot's queue, and E3 takes the queue head,
-or the capture register when the queue is empty. A slot's word is read no
-earlier than its bundle's first E1 cycle and leaves when the bundle leaves E3,
-so only the bundles in E1, E2 and E3 can hold words in one queue, and three
-entries per slot are enough.
+A core macro request is made in the cycle in which its bundle leaves RD. A
+conflicting bundle makes its LS0 request then and its LS1 request in its stall
+cycle. A macro's read data is valid only until its next access, so every macro
+has a capture register next to it, which takes the read data in the cycle
+after every read. Behind the capture registers each LS slot has an in-order
+load queue. A captured word whose bundle does not take it in E3 in that cycle
+moves into its slot's queue, and E3 takes the queue head, or the capture
+register when the queue is empty.
 
-In the tables below every load goes to ``dx0``. Bundle names stand for their
-word, and B0 and B1 are the words of LS0 and LS1 of bundle B. The stage columns
-show the bundle in each stage during the cycle. The request column shows the
-request made to the ``dx0`` wrapper, and the data column the word on its read
-port. The capture and queue columns follow from the rules above and are to be
-filled in from the RTL at RTL freeze.
+Two entries per slot are enough. A word spends a cycle in a capture register
+before it can be queued, so the bundle in E1 could own a queued word only
+after four cycles in E1, which takes three stall cycles in a row. The most is
+two in a row, a conflict followed by a forced grant. No third can follow,
+because the conflict check is not made while ``stall`` is 1 and one fill beat
+gives at most one forced grant, which serves both of its halves, so forced
+grants are at least 16 cycles apart. Only the bundles in E2 and E3 can
+therefore have words queued, one each per slot. The RTL asserts that no queue
+overflows, and no queue held more than two words in the bench runs.
 
-One conflict (A loads, B conflicts, C loads):
+In the tables below A to E are bundles, and B0 and B1 are the words of LS0 and
+LS1 of bundle B. Cycle 1 is the first E1 cycle of the first conflicting
+bundle. The request column shows what the ``dx0`` wrapper inputs load at the
+end of the cycle, the clocked column the access that ``dx0`` makes at the end
+of the cycle, and the output column the word on its read port (A_DOUT). Queue
+entries are listed head first.
 
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========  ========
-cycle  stall  RD  E1  E2  E3  WB  request  data   capture  queue 0   queue 1
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========  ========
-0      0      A                   A
-1      0      B   A               B0
-2      1      C   B   A           B1       A
-3      0      C   B   A           C        B0     A
-4      0      D   C   B   A                B1     B0       A
-5      0      E   D   C   B   A            C      B1       B0
-6      0      F   E   D   C   B                   C
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========  ========
+One conflict (B loads twice from ``dx0``, A and C once):
 
-Two conflicts in a row (B and C both conflict):
+=====  =====  ==  ==  ==  ==  =======  =======  ======  =======  =======  =======
+cycle  stall  RD  E1  E2  E3  request  clocked  output  capture  queue 0  queue 1
+=====  =====  ==  ==  ==  ==  =======  =======  ======  =======  =======  =======
+0      0      B   A           B0       A0
+1      1      C   B   A       B1       B0       A0
+2      0      C   B   A       C0       B1       B0      A0
+3      0          C   B   A            C0       B1      B0       A0
+4      0              C   B                     C0      B1       B0
+5      0                  C                             C0
+=====  =====  ==  ==  ==  ==  =======  =======  ======  =======  =======  =======
 
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========  ========
-cycle  stall  RD  E1  E2  E3  WB  request  data   capture  queue 0   queue 1
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========  ========
-0      0      A                   A
-1      0      B   A               B0
-2      1      C   B   A           B1       A
-3      0      C   B   A           C0       B0     A
-4      1      D   C   B   A       C1       B1     B0       A
-5      0      D   C   B   A       D        C0     B1       A B0
-6      0      E   D   C   B   A            C1     C0       B0        B1
-7      0      F   E   D   C   B            D      C1       C0
-8      0      G   F   E   D   C                   D
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========  ========
+Two conflicts in a row (B and C both load twice from ``dx0``):
 
-A forced fill grant (X, Y and Z are loads, and the fill half for ``dx0`` has
-waited 16 cycles in cycle 0):
+=====  =====  ==  ==  ==  ==  =======  =======  ======  =======  =======  =======
+cycle  stall  RD  E1  E2  E3  request  clocked  output  capture  queue 0  queue 1
+=====  =====  ==  ==  ==  ==  =======  =======  ======  =======  =======  =======
+0      0      B   A           B0       A0
+1      1      C   B   A       B1       B0       A0
+2      0      C   B   A       C0       B1       B0      A0
+3      1      D   C   B   A   C1       C0       B1      B0       A0
+4      0      D   C   B   A   D0       C1       C0      B1       A0 B0
+5      0          D   C   B            D0       C1      C0       B0       B1
+6      0              D   C                     D0      C1       C0
+=====  =====  ==  ==  ==  ==  =======  =======  ======  =======  =======  =======
 
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========
-cycle  stall  RD  E1  E2  E3  WB  request  data   capture  queue 0
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========
-0      0      X                   X
-1      1      Y   X               fill
-2      0      Y   X               Y        X
-3      0      Z   Y   X                    fill   X
-4      0          Z   Y   X                Y      fill     X
-5      0              Z   Y   X                   Y
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========
+A forced fill grant between the two accesses of conflict C. A and B load
+from ``dx0`` in LS0 and from ``dx1`` in LS1 (the ``dx1`` capture register is
+not shown), C loads twice from ``dx0``, and D and E load from ``dx0`` in LS0.
+Fw is the fill write half to ``dx0``, whose 16 waiting cycles end in C's stall
+cycle.
 
-The fill word leaves the capture register for the fill port in cycle 4.
+=====  =====  ==  ==  ==  ==  =======  =======  ======  =======  =======  =======  =====================
+cycle  stall  RD  E1  E2  E3  request  clocked  output  capture  queue 0  queue 1  note
+=====  =====  ==  ==  ==  ==  =======  =======  ======  =======  =======  =======  =====================
+0      0      C   B   A       C0       B0       A0
+1      1      D   C   B   A   Fw       C0       B0      A0                         forced grant, C1 held
+2      1      D   C   B   A   C1       Fw       C0      B0       A0       A1
+3      0      D   C   B   A   D0       C1       Fw      C0       A0 B0    A1 B1
+4      0      E   D   C   B   E0       D0       C1               B0 C0    B1
+5      0          E   D   C            E0       D0      C1       C0
+=====  =====  ==  ==  ==  ==  =======  =======  ======  =======  =======  =======  =====================
 
-A forced grant that falls due while B's conflict is in progress (cycle 1)
-waits for LS1's request and then takes a stall cycle of its own:
-
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========  ========
-cycle  stall  RD  E1  E2  E3  WB  request  data   capture  queue 0   queue 1
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========  ========
-0      0      A                   A
-1      0      B   A               B0
-2      1      C   B   A           B1       A
-3      1      C   B   A           fill     B0     A
-4      0      C   B   A           C        B1     B0       A
-5      0      D   C   B   A                fill   B1       A B0
-6      0      E   D   C   B   A            C      fill     B0        B1
-7      0      G   E   D   C   B                   C
-=====  =====  ==  ==  ==  ==  ==  =======  =====  =======  ========  ========
-
-B costs two cycles here, one for its conflict and one for the fill. In every
-case each bundle receives its own words in E3, whatever the stalls around it.
+The fill half is loaded into the wrapper in the cycle in which the forced
+grant raises ``stall_next`` (cycle 1), and the macro is clocked for it in the
+stall cycle that follows. The core request of that cycle (C1) is held one
+cycle. C costs two cycles here, one for its conflict and one for the forced
+grant. Note that a forced grant stalls the whole core even when no bundle
+needs that macro. In every case each bundle receives its own words in E3,
+whatever the stalls around it.
 
 
 Front end and loops
@@ -474,23 +478,66 @@ falls through. The cases that need care:
   the outer level loops back to its start, which normally holds the inner LOOP
   again. For example ``loop 0, 3`` around ``loop 1, 4`` with a common end runs
   the inner body 12 times.
-* A LOOP bundle must not be the end bundle of an active level, and ``end`` must
-  not lie before the body. The model treats both as illegal programs.
+* A bundle that carries a LOOP is never checked as an end bundle. It must not
+  be the end bundle of an active level, and ``end`` must not lie before the
+  body. The model treats both as illegal programs.
+* An ``end`` that is not the last word of a bundle never matches, so the level
+  never loops back. Such a loop still gives the model's results, but it costs
+  a refetch on every pass.
 
 A body runs at full rate only when it starts at word 0 of a line. Otherwise a
 body of N four-word bundles spans N+1 lines and issues N bundles in N+1
 cycles. For example an unaligned one-bundle FIR loop issues one bundle every
-two cycles, three MACs per cycle instead of six. Unaligned bodies still run
+two cycles, two lane MACs a cycle instead of four. Unaligned bodies still run
 correctly. The assembler's ``.align`` directly after a LOOP bundle places its
 one-word NOP bundles in front of the LOOP bundle, so the body starts at word 0.
 
 If fetch has already passed the end line of a short body when the LOOP reaches
-AL, the front end refetches once on loop entry. The cost of that refetch and of
-a count-0 skip is (measured at RTL freeze).
+AL, the front end refetches once on loop entry. The table gives the cost of
+that and of the other front-end events. Cycle 0 is the start cycle (``start``
+high), and no stall or fill traffic is assumed. A bubble is a cycle in which
+AL issues no bundle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - cost
+   * - start to first issue
+     - the first bundle is in AL in cycle 4 and in DE in cycle 5, one cycle later if it spans two lines
+   * - straight-line code, any bundle length and offset
+     - one bundle a cycle
+   * - refetch after a misprediction
+     - 3 bubbles, 4 if the target bundle spans two lines
+   * - count-0 skip
+     - 3 bubbles, 4 if the bundle after the body spans two lines
+   * - loop entry after fetch has passed the end line, or with a loop-back already predicted
+     - 3 bubbles, 4 if the first body bundle spans two lines
+   * - any other loop entry
+     - none
+   * - aligned body of N four-word bundles
+     - N cycles an iteration
+   * - unaligned body of N four-word bundles
+     - N+1 cycles an iteration (measured for N = 1 to 6)
+   * - shortest body, one one-word bundle
+     - one cycle an iteration
+   * - end bundle that spans two lines
+     - 5 bubbles at each loop-back, because the bundle is refetched with prediction off
+   * - HALT in AL, or ``halt_req``, in cycle t
+     - ``fe_stopped`` is 1 in t+1, and the bundle that AL issues in t is the last
+   * - program-buffer line read
+     - F1 in cycle c, in the line queue at the end of c+2, usable in AL in c+3
+
+The bench checks the body rates. The start-up latency and the refetch costs
+are read from the front-end RTL and are not checked by the bench.
 
 A HALT syllable stops issue after its own bundle, whose other syllables
-execute. The pipeline drains and ``done`` rises. An APB halt stops issue after
-the bundle in AL at that moment.
+execute. The pipeline drains and ``done`` rises. An APB halt (``halt_req``)
+stops issue after the bundle in AL at that moment. Until the HALT reaches AL,
+fetch reads up to four lines past it, and those lines are discarded. A start
+clears both loop levels and wins over a ``halt_req`` in the same cycle, and a
+``halt_req`` while the front end is stopped does nothing.
 
 
 Fill port
@@ -501,19 +548,50 @@ and a data-bank word is one row of both macros of the bank, the even data word
 in its low half. The address map and the port protocol are in the interface
 notes.
 
-The fill port takes a macro in any cycle in which the core makes no request to
-it. A data-bank beat is granted as two 32-bit halves, each to its own macro in
-the first cycle that macro is free, so a beat does not wait for a cycle with
-both macros idle. A half that has waited 16 cycles is granted in the next
-cycle with a forced stall, or one cycle later if a conflict stall takes that
-cycle, so no half waits more than 17 cycles. A program-buffer beat is granted
-in a cycle with no line read. A forced program-buffer grant blocks the F1 read
-for that cycle, and fetch retries the line in the next cycle.
+The port has one request buffer and one response register. Requests are
+executed in the order they are accepted, and ``fill_req_ready`` is a flop that
+falls after each accepted request, so the port takes at most one beat every two
+cycles. A read starts only once the response register is free, and it then
+owns that register until its response is taken.
+
+The fill port takes a data macro in any cycle in which the core makes no
+request to it. A data-bank beat is granted as two 32-bit halves, each to its
+own macro in the first cycle that macro is free, so a beat does not wait for a
+cycle with both macros idle. After 16 waiting cycles the halves still waiting
+are forced. The forced grant is loaded into the wrappers in the cycle in which
+it raises ``stall_next``, every core request of that cycle is held one cycle,
+and the core stalls for one cycle, as in the last table of `Stall and load
+queue`_. A forced grant that meets a conflict waits one more cycle, so no half
+waits more than 17 cycles. The waiting count of a read starts only when the
+read can start, that is with the response register free.
+
+A program-buffer beat without force is granted only in a cycle that begins
+with fetch stopped or the line queue full. After 16 waiting cycles it is
+forced. A forced program-buffer grant blocks the F1 read in that cycle, fetch
+retries the same line in the next cycle, and the core does not stall. Read data
+from the program buffer reaches the fill port three cycles after the grant
+cycle.
+
+Fetch does not see a fill write to a line that is already in the line queue
+or being read, so while the core runs the order of program-buffer fill writes
+and fetch is free. Software must not change code that the core is running.
+Likewise the order of a fill access and a core access to one data address is
+free.
 
 In the FIR loop each data macro is busy every other cycle, which leaves room
 for a fill half on every macro about every second cycle. The workload run
-measures ``macs_per_cycle`` with and without fill traffic. Both figures are
-(measured at RTL freeze).
+measures ``macs_per_cycle`` with and without fill traffic.
+
+==================================  ============  ==================
+figure (bench run ``workload``)     three slots   two slots
+==================================  ============  ==================
+``macs_per_cycle``, no fill         6.00          (not measured yet)
+``macs_per_cycle``, with fill       6.00          (not measured yet)
+``fill_beats_per_cycle``            0.33          (not measured yet)
+==================================  ============  ==================
+
+The three-slot figures are from the RTL with ``MAC_SLOTS = 3``, before the
+size was set. With two slots the run can give at most four.
 
 
 Clocks and crossings
@@ -531,21 +609,42 @@ clock      period                   mode         drives
 uncertainty 50 ps on both. Every crossing goes through the ``rigel_sync``
 wrapper.
 
-Commands from APB (start, halt, IRQ clear) cross as a toggle handshake. The
-request toggle in ``pclk`` passes a 3-flop synchronizer in ``clk``, and an
-acknowledge toggle comes back through a 2-flop synchronizer in ``pclk``. A
-start copies ``START_PC`` and ``IRQ_ENABLE`` into ``clk`` registers, and the
-core uses only that copy, so an APB write or a ``presetn`` pulse during a run
-changes nothing under the core. Status (running, done, core in reset, cycle
-count) crosses back as levels that are stable while read.
+Commands from APB (START, HALT and IRQ_CLEAR) each cross as a toggle
+handshake. The APB side flips its request toggle, which passes a 3-flop
+synchronizer on ``clk``. The core side answers by copying the synchronized
+value into its acknowledge toggle, which returns through a 3-flop synchronizer
+on ``pclk``. A command is in flight from the flip until the acknowledge
+returns. The acknowledge has three flops rather than two so that status sent
+through two flops at the same ``clk`` edge, such as RUNNING after a start, is
+visible to APB no later than the acknowledge.
 
-A reset of one domain must not disturb the other. The receiving half of each
-crossing in the running domain is never cleared by the other domain's reset.
-Instead it receives a mask, which is the other domain's raw reset through its
-own 2-flop synchronizer. While the mask is set, the receiver's previous-value
-flop follows the synchronized toggle and no command pulse is produced. The
-mask takes two flops and the toggle three, so the mask arrives no later than
-the toggle change that the reset causes.
+An accepted START loads ``START_PC`` and ``IRQ_ENABLE`` into launch registers
+on the APB side, which hold them until the acknowledge. The core copies them on
+the start pulse and uses only that copy, so an APB write or a ``presetn``
+pulse during a run changes nothing under the core. The three crossings resolve
+independently, so the APB side sends the commands one after another around a
+START, and the core sees them in the order they were written. The rules seen
+at APB are in the interface notes.
+
+Status crosses back as levels. CORE_RESET (from ``core_rst_n``), RUNNING,
+DONE and IRQ each pass two flops on ``pclk`` without reset, so after a
+``presetn`` pulse alone ``STATUS`` is correct from the first transfer.
+``running`` falls and ``done`` rises on one ``clk`` edge, and their
+synchronizers can resolve a cycle apart, so RUNNING reads the synchronized
+``running`` only while the synchronized ``done`` is 0. The cycle counter is
+read only while the synchronized ``done`` is 1 and no START is pending,
+because the counter is still then.
+
+A reset of one domain must not disturb the other. The core half of each
+command crossing has no reset at all, so it tracks the request toggle through
+either reset, and the APB side needs no mask against a core reset. A command
+that arrives during a core reset is acknowledged and ignored. An APB reset
+clears the request toggle at once, which the core side would take as a
+command. The core side is therefore masked by the synchronized APB reset
+(``apb_rst_n``) through two flops on ``clk``. The mask takes two flops and the
+toggle change three, so the mask is seen no later than the change. While the
+mask is set, the acknowledge toggle follows the synchronized request and no
+command is produced.
 
 
 Resets
@@ -556,14 +655,24 @@ Resets
 Core reset
 ----------
 
-``rst_n`` asserts synchronously to the core. It passes a 2-flop synchronizer
-without reset on ``clk``, whose output first blocks every macro request at a
-clock edge. One cycle later the flop output ``core_rst_n`` clears the core
-flops. Release follows the same path. We assert it synchronously because an
-asynchronous clear would change the macro inputs in the middle of a cycle, at
-the macro's clock edge, and the wrapper input flops carry no reset for the
-same reason. In ``scan_mode`` the synchronizer is bypassed and ``core_rst_n``
-follows ``rst_n``.
+``rst_n`` passes a 2-flop synchronizer on ``clk`` without reset, and one more
+flop drives ``core_rst_n``, the asynchronous clear of the core flops. The core
+reset is therefore asserted and released synchronously, just after a ``clk``
+edge, and the core reaches reset at the third ``clk`` edge after ``rst_n``
+falls. In ``scan_mode`` the flops are bypassed and ``core_rst_n`` follows
+``rst_n``.
+
+We assert it synchronously to protect the SRAMs. An asynchronous clear would
+change the macro requests in the middle of a cycle, where the wrapper input
+flops can sample them half changed at the next edge, and a store could write
+a wrong row. Because ``core_rst_n`` changes only just after an edge, every
+request settles a full cycle before the wrapper flops sample it, and the
+access loaded at the edge before completes cleanly.
+
+No separate signal blocks the macro requests ahead of the reset. Every SRAM
+request is a function of flops cleared by ``core_rst_n``, and the wrapper input
+flops have no reset and reload their enable every cycle, so the requests are 0
+a full cycle before the first edge at which the core is in reset.
 
 A core reset alone stops the run and clears the pipeline, registers,
 predicates, accumulators, AGUs, loop unit, fill request and response buffers
@@ -574,78 +683,77 @@ and APB answers a start or halt with ``apb_pslverr`` and shows
 not finished is dropped, and a read response that has not been taken is lost.
 The APB registers keep their values.
 
+CORE_RESET reaches APB through the three ``clk`` flops and the two ``pclk``
+flops of its synchronizer. A START accepted within about 3 ``pclk`` cycles
+after ``rst_n`` falls, before CORE_RESET is visible, is acknowledged by the
+core side and dropped, so software must check ``STATUS`` after a START that
+may have met a core reset. At power-up with ``rst_n`` low, ``core_rst_n``,
+``done`` and ``irq`` are unknown until the third ``clk`` edge, because the
+synchronizer has no reset.
+
 APB reset
 ---------
 
 ``presetn`` asserts asynchronously and is released through a 2-flop
 synchronizer on ``pclk`` (bypassed in ``scan_mode``). It clears the APB
-registers, the ``pclk`` halves of the crossings and any command in flight. A
-run in progress continues, because the core works from its own copy of the
-configuration. While ``presetn`` is low APB accepts no transfer.
+registers and the APB halves of the crossings. The launch registers and the
+status synchronizers have no reset. A run in progress continues, because the
+core works from its own copy of the configuration. A START in flight when
+``presetn`` falls is either executed with its launch values or dropped,
+depending on whether its toggle change reaches the core side before the mask.
+While ``presetn`` is low APB accepts no transfer, and a transfer that began
+during the reset is answered in its first cycle after it. Such a transfer does
+not reload the launch registers.
 
 Minimum lengths
 ---------------
 
-A reset must be long enough to be seen by every clock it reaches and to cover
-the handshake it disturbs in the other domain.
+Both clocks must run during either reset, because the core reset is asserted
+synchronously and each reset reaches the other domain through synchronizers.
+Below T = 7.30 ns is the ``clk`` period and P = 20 ns the ``pclk`` period.
 
-The core reset reaches the ``pclk`` side in two ways. The raw ``rst_n`` sets
-the mask through a 2-flop synchronizer, and the acknowledge toggle, cleared by
-``core_rst_n``, changes and passes the 2-flop acknowledge synchronizer. The
-mask must still be set when the previous-value flop absorbs that change.
+The core flops need ``core_rst_n`` low for only one cycle, and the fill port
+and pipeline are cleared by it directly. The length of ``rst_n`` is set by the
+APB side, which must see CORE_RESET. With ``rst_n`` low for L, ``core_rst_n``
+is low for at least L - 2T, because the synchronizer can take the fall up to
+two edges late and the rise at the first edge. CORE_RESET is sampled for
+certain only if ``core_rst_n`` stays low for a whole ``pclk`` period, so L must
+be at least P + 2T = 34.6 ns, which is 5 ``clk`` cycles. That is the floor of
+the derivation. The specified minimum for ``rst_n`` is 9 ``clk`` cycles
+(65.7 ns), which leaves margin over the floor and is the length the bench
+tests.
 
-=====================================================  ========
-step after ``rst_n`` falls                             time
-=====================================================  ========
-synchronizer and ``core_rst_n`` flop (3 ``clk``)       21.9 ns
-acknowledge synchronizer (2 ``pclk``)                  40.0 ns
-toggle change at the synchronizer output, latest       61.9 ns
-=====================================================  ========
-
-The mask falls no earlier than one ``pclk`` cycle after ``rst_n`` rises, and
-the previous-value flop takes the change within one ``pclk`` cycle of its
-arrival. ``rst_n`` must therefore be low for at least 61.9 ns, which is
-9 ``clk`` cycles. ``clk`` must run during the reset, because the assertion is
-synchronous. The pipeline and the fill port are cleared by ``core_rst_n``
-itself and need it low for only one cycle.
-
-An APB reset clears the request toggle at once, and the ``clk`` side masks it
-in the same way.
-
-=====================================================  ========
-step after ``presetn`` falls                           time
-=====================================================  ========
-request synchronizer (3 ``clk``)                       21.9 ns
-previous-value flop (1 ``clk``)                        7.3 ns
-change absorbed, latest                                29.2 ns
-=====================================================  ========
-
-The ``clk`` side needs 29.2 ns. We set the minimum for ``presetn`` at
-4 ``pclk`` cycles (80 ns), which covers it and gives the ``pclk`` release
-synchronizer two edges with the reset asserted.
+For ``presetn`` the control design takes the 3-flop synchronizer that carries
+the cleared toggle to ``clk`` and the 2-flop release synchronizer on ``pclk``
+in series, 3T + 2P = 61.9 ns, which rounds up to 4 ``pclk`` cycles (80 ns).
+The specified minimum for ``presetn`` is 4 ``pclk`` cycles.
 
 When both resets are low together, each must meet its own minimum. The
-testbench applies the resets at these lengths, alone and together, from a
-random state and in each cycle of a crossing transfer, and checks a transfer
-in the first cycle after each reset ends.
+testbench applies the resets at the specified minimum lengths, alone and
+together, after random fill and APB traffic and from a quiet state, and in
+each of the 16 ``clk`` cycles after a START write, and it checks a transfer in
+the first cycle after each reset ends. The RTL run starts from zeros, because
+in the RTL the load queue assertions fire before the synchronous core reset
+acts. Random start states are left to the gate-level simulation of the same
+runs at sign-off.
 
 
 Scan
 ====
 
-Every flop is a scan flop, about 3,600 in all, in eight chains balanced to
-within one flop and stitched by placement. In ``shift`` mode ``scan_mode`` is
+Every flop is a scan flop, 3,974 in all (sign-off size check), in eight
+chains balanced to within one flop and stitched by placement. In ``shift`` mode ``scan_mode`` is
 1, the ``rigel_clock_mux`` wrapper gives the APB flops ``clk`` instead of
 ``pclk``, so all chains shift on ``clk`` at 25 MHz, and the reset synchronizers
 are bypassed. Clock gates are sg13g2_slgcp_1 cells behind ``rigel_clock_gate``
-with the test enable on ``scan_en``. A chain of about 450 flops loads in 18 us.
+with the test enable on ``scan_en``. A chain of 497 flops loads in about 20 us.
 The scan ports get a quarter of the 40 ns shift period as their budget.
 
 
 Size
 ====
 
-The estimate by unit is as follows.
+The plan's estimate by unit, for three slots, is as follows.
 
 =============================================================  ==============
 unit                                                           cells
@@ -664,7 +772,32 @@ total                                                          32,200
 The count is taken as the logic cells of the synthesized netlist, without
 buffers and ties. It is measured at the first synthesis for ``MAC_SLOTS`` 2
 and 3, and ``MAC_SLOTS`` is then set to the value that comes nearest 32,000
-cells. The measured counts are (measured at RTL freeze).
+cells. The trial synthesis (``synth-m2`` and ``synth-m3``, flow synthesis
+with ``ABC_AREA = 1``) and the later sign-off size check gave these counts.
+"All cells" adds the buffers and ties.
+
+===================  =============  ===========  =========  =====
+run                  ``MAC_SLOTS``  logic cells  all cells  flops
+===================  =============  ===========  =========  =====
+``synth-m2``         2              29,534       37,432     3,972
+``synth-m3``         3              39,017       49,525     4,544
+sign-off size check  2              29,948       37,667     3,974
+===================  =============  ===========  =========  =====
+
+Two slots come nearest 32,000, so the block is built with ``MAC_SLOTS = 2``.
+The third slot costs about 9,500 logic cells, nearly twice the 5,000 of the
+estimate. A plain Yosys synthesis of each unit, mapped to the slow library
+without ties, gave the split below. It is not the flow's synthesis, so the
+units do not add up to the block counts.
+
+=========  =========  ===========
+unit       two slots  three slots
+=========  =========  ===========
+front end  3,237      3,237
+memory     3,120      3,120
+control    432        432
+execute    15,249     24,045
+=========  =========  ===========
 
 
 Floorplan
@@ -675,8 +808,8 @@ Floorplan
     +------------------------------------------------------------------+
     | [ pb0  784 x 119  R0 ]       15 um      [ pb1  784 x 119  R0 ]    |
     |   line capture        front end and decode        line capture    |
-    |                               [ MAC1 ]                            |
-    | APB,         [ MAC0 ]    [ register file ]    [ MAC2 ]            |
+    |                                                                   |
+    | APB,         [ MAC0 ]    [ register file ]    [ MAC1 ]            |
     | control,                 [ LS0, LS1, AGUs ]                       |
     | crossings  [ dx1  R0 ]                         [ dy1  R0 ]        |
     |            bank X channel    fill port       bank Y channel       |
@@ -701,8 +834,14 @@ core at 1.5 : 1                                            1,607 x 1,071 um
 =========================================================  ==============
 
 The 700 hold cells are counted in the 15 %. Utilization counts cells and
-macros over the core area. The outline is set from the measured area at RTL
-freeze and never grows afterwards. Its size is (measured at RTL freeze).
+macros over the core area.
+
+For the trial the core is kept at 1,610 x 1,070 um. The cells of ``synth-m2``
+take about 496,000 um2 with buffers, and with scan flops and 15 % for the tree
+and repair the cells and macros come to about 950,000 um2, 55 % of that core.
+Placement ``place-4`` reached 54.1 %. The outline is set from the measured
+area at RTL freeze and never grows afterwards. Its size is (not measured
+yet).
 
 Placement
 ---------
@@ -712,7 +851,8 @@ The program buffer spans the north edge with its pins facing south, so the
 line capture flops sit under its pins and the aligner sits in the middle. The
 gap between ``pb0`` and ``pb1`` is a dead end against the north edge and
 carries no signals, so 15 um is enough. The row then needs 2 x 784.48 + 15 =
-1,584 um, which fits the 1,607 um core. If the measured area gives a core
+1,584 um, which fits the 1,610 um core, and ``place-3`` and ``place-4`` place
+the row this way. If the measured area gives a core
 narrower than the row, the program buffer becomes a face-to-face pair at the
 north centre and the front end is placed at the two ends of its channel.
 
@@ -724,13 +864,16 @@ about 64 um2 a scan flop and 16 um2 a delay cell this is 16,000 um2, which
 needs about 64 um of rows over the 417 um macro width at 60 % local density.
 We make the channel 120 um and reduce the halo on the two pin faces from the
 kit's 40 um to 10 um, which leaves 100 um of rows. The pair is 118.78 + 120 +
-118.78 = 358 um tall.
+118.78 = 358 um tall. In ``place-4`` the cells fill 27.1 % of the bank X
+channel and 25.3 % of the bank Y channel.
 
-The register file sits at the centre with MAC0, MAC1 and MAC2 on three sides
-and the load/store slots on the fourth, because every slot reads and writes
-it. It is the main routing risk. Its region gets a placement density cap and a
-keep-out for buffers of other units, and global routing must show no overflow
-over it.
+The register file sits at the centre with the MAC slots on either side and
+the load/store slots below, because every slot reads and writes it. It is the
+main routing risk. Its region is a fence that keeps out the cells of other
+units, and its cells are padded by one site during global placement as a
+density cap. Global routing must show no overflow over it. In ``place-4`` the
+register-file cells fill 50.4 % of the fence, and the global route of
+``route-1`` had no overflow on any layer.
 
 Pins
 ----
@@ -752,7 +895,7 @@ straps that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps, which
 are the block's supply pins. TopMetal2 is left to the chip. Static IR drop is
 analysed with feeds where an assumed chip TopMetal2 grid crosses the TopMetal1
 straps, and the limit of 2 % per rail is the block's share of the chip's
-budget. The result is (measured at RTL freeze).
+budget. The result is (not measured yet).
 
 
 Clocking plan
@@ -777,17 +920,39 @@ Macro inputs
 We clock the six macros about 0.5 ns ahead of the channel flops. That moves
 0.5 ns of the hold requirement to the setup side of the input paths, which
 still leaves them 7.30 - 0.5 - 0.97 - 0.22 = 5.6 ns for the flop, the wire and
-the delay cells. The read path gains the same 0.5 ns and has about 1.8 ns. A_CLK gets a sharp edge, and each byte's mask pins are driven
-from one strobe flop. The rest is repaired with delay cells. After the early
-clock about 0.26 ns of hold is left at the slow corner on the 578 input pins,
-and the fast corner is met, so we budget about 700 delay cells, a little over
-one per pin. The achieved
-skew and the repair count are (measured at RTL freeze).
+the delay cells. The read path gains the same 0.5 ns and has about 1.8 ns.
+A_CLK gets a sharp edge, and each byte's mask pins are driven from one strobe
+flop. The rest is repaired with delay cells. After the early clock about
+0.26 ns of hold is left at the slow corner on the 578 input pins, and the fast
+corner is met, so we budget about 700 delay cells, a little over one per pin.
+
+The trial placement and clock tree gave the figures below, with placement
+parasitics and, for ``cts-3``, propagated clocks. None comes from extracted
+parasitics.
+
+========================================  ===============  =============
+figure                                    ``place-4``      ``cts-3``
+========================================  ===============  =============
+setup WNS, slow (ns)                      -0.523           -0.249
+setup TNS, slow (ns)                      -16.36           -1.04
+hold WNS, slow / fast (ns)                                 0.056 / 0.050
+SRAM input hold WNS, slow / fast (ns)     -0.692 / -0.288  0.056 / 0.051
+SRAM read path slack, slow (ns)           0.033            0.407
+SRAM clock ahead of registers, slow (ns)                   0.40 to 0.58
+SRAM clock ahead of registers, fast (ns)                   0 to 0.26
+hold buffers                                               236
+========================================  ===============  =============
+
+Hold closed at both corners with 236 buffers, well under the budget of 700.
+The SRAM clock taps were chosen by their slow-corner arrival, so at the fast
+corner the macros are clocked only 0 to 0.26 ns early.
 
 The slow corner binds setup with 5 % OCV and 0.22 ns uncertainty, and hold is
 met at the fast corner too. Long paths are fixed in the RTL during the trial
 synthesis, until placed timing at the slow corner with scan flops, clock
-gates, OCV and uncertainty is within about 5 % of the period.
+gates, OCV and uncertainty is within about 5 % of the period (0.37 ns).
+``place-4`` misses that by 0.15 ns, and ``cts-3`` is within it. Timing after
+routing is (not measured yet).
 
 
 Model and assembler
@@ -807,8 +972,9 @@ with a predicate such as ``(p3)`` before or after it. Labels end in a colon.
 The directives are ``.org WORD``, ``.align`` (pad with one-word ``ls0: nop``
 bundles to the next line), and ``.data X|Y ADDR v0 v1 ...``, which sets data
 words from word ``ADDR`` of the bank. In ``loop l, n, label`` the label names
-the end bundle. ``python3 model/rigel_asm.py prog.s`` prints a listing and
-any possible hazard.
+the end bundle. ``python3 model/rigel_asm.py --mac-slots 2 prog.s`` prints a
+listing and any possible hazard for the built block, and rejects M2 syllables.
+The option defaults to 3.
 
 ::
 
@@ -818,5 +984,5 @@ any possible hazard.
         ls0: loop 1, 64, tap
         .align
     tap:
-        ls0: ld r1, (a0)+1 ; ls1: ld r2, (a0)+1 ; m0: mac 0, r3, r4 ; m1: mac 1, r3, r4 ; m2: mac 0, r5, r6
+        ls0: ld r1, (a0)+1 ; ls1: ld r2, (a0)+1 ; m0: mac 0, r3, r4 ; m1: mac 1, r3, r4
         ls0: halt
