@@ -1,6 +1,6 @@
 // Rigel-DSP issue front end and MAC cluster
 module rigel #(
-  parameter int MAC_SLOTS = 3
+  parameter int MAC_SLOTS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -6,7 +6,7 @@
 module rigel_execute
   import rigel_pkg::*;
 #(
-  parameter int MAC_SLOTS = 3
+  parameter int MAC_SLOTS = 2
 ) (
   input  logic        clk,
   input  logic        core_rst_n,

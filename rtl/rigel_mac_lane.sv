@@ -120,6 +120,7 @@ module rigel_mac_lane (
 
   assign base = ({40{e3_select[0]}} & accumulator[0]) | ({40{e3_select[1]}} & accumulator[1]);
   assign addend = {{8{e3_product[31]}}, e3_product};
+
   rigel_prefix_adder #(
     .WIDTH(40)
   ) u_accumulate_adder (
@@ -128,6 +129,7 @@ module rigel_mac_lane (
     .carry_in(e3_carry),
     .sum(total)
   );
+
   assign overflow = (base[39] == addend[39]) & (total[39] != base[39]);
 
   always_comb begin

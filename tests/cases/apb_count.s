@@ -12,5 +12,5 @@ ls0: st r1, (a0)+1 ; ls1: st r1, (a0)+1 ; m0: add2 r1, r1, r2
 m0: mac 0, r2, r2
 m1: mac 0, r2, r2
 count_end:
-m2: mac 0, r2, r2
+m0: mac 1, r2, r2
 {dump}

@@ -14,10 +14,10 @@ ls0: pset p1, 1 ; ls1: pset p2, 0
 ls0: pset p3, 1 ; ls1: pset p4, 0
 ls0: pset p5, 1 ; ls1: pset p6, 0
 ls0: pset p7, 1
-m0: mul 0, r0, r1 ; m1: mul 0, r2, r3 ; m2: mul 0, r4, r5
-m0: mul 1, r6, r7 ; m1: mul 1, r8, r9 ; m2: mul 1, r10, r11
+m0: mul 0, r0, r1 ; m1: mul 0, r2, r3
+m0: mul 1, r6, r7 ; m1: mul 1, r8, r9
 ls0: ld r14, (a0)+2 ; ls1: ld r15, (a0)+2
-ls0: ld r12, (a0)+2 ; ls1: ld r13, (a0)+2 ; m0: mac 0, r0, r2 ; m1: (p1) mac 0, r1, r3 ; m2: (p2) mac 0, r4, r4
+ls0: ld r12, (a0)+2 ; ls1: ld r13, (a0)+2 ; m0: (p2) mac 0, r4, r4 ; m1: (p1) mac 0, r1, r3
 ls0: nop
 ls0: nop
 ls0: nop
