@@ -19,6 +19,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Repair target for data slews
+# Weak cells on long nets passed the flow's estimate and failed by up to
+# 2.6 ns at extraction, so the flow repairs to a 1.0 ns slew, well inside
+# Liberty's 2.5 ns limit that sign-off checks.
+set_max_transition 1.0 [current_design]
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]

@@ -13,7 +13,7 @@ RIGEL_ORFS = $(RIGEL_BUILD)/orfs
 RIGEL_ORFS_RESULTS = $(RIGEL_ORFS)/results/ihp-sg13g2/rigel/base
 FLOW_SDC = constraints/rigel_flow.sdc
 STAMP = python3 flow/stamp.py
-STAGE_SCRIPTS = flow/settings.tcl flow/scripts/load.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+STAGE_SCRIPTS = flow/settings.tcl flow/scripts/load.tcl flow/scripts/rc.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
 
 # One stage: input database, output database, script, log and report folder
 define run_stage
@@ -42,12 +42,13 @@ $(RIGEL_STAMPS)/2_floorplan: $(RIGEL_STAMPS)/1_synth FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/grid.tcl
 $(RIGEL_STAMPS)/3_place: $(RIGEL_STAMPS)/2_floorplan FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/place.tcl flow/scripts/regfile_group.tcl \
-	  flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/scripts/route_layers.tcl \
-	  flow/scripts/repair.tcl
+	  flow/scripts/capture_placement.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl \
+	  flow/scripts/route_layers.tcl flow/scripts/repair.tcl
 $(RIGEL_STAMPS)/4_cts: $(RIGEL_STAMPS)/3_place FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/cts.tcl flow/scripts/regfile_group.tcl flow/scripts/repair.tcl
 $(RIGEL_STAMPS)/5_route: $(RIGEL_STAMPS)/4_cts FORCE
-	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/route_layers.tcl
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/route_layers.tcl flow/scripts/repair.tcl flow/scripts/regfile_group.tcl \
+	  flow/scripts/route_report.tcl flow/congestion_map.py
 $(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_route FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/final.tcl
 $(RIGEL_STAMPS)/6_gds: $(RIGEL_STAMPS)/6_final FORCE
@@ -79,6 +80,7 @@ $(RIGEL_BUILD)/4_cts.odb: $(RIGEL_STAMPS)/4_cts | $(RIGEL_BUILD)/3_place.odb
 
 $(RIGEL_BUILD)/5_route.odb: $(RIGEL_STAMPS)/5_route | $(RIGEL_BUILD)/4_cts.odb
 	$(call run_stage,$(RIGEL_BUILD)/4_cts.odb,$@,flow/scripts/route.tcl,5_route)
+	python3 flow/congestion_map.py $(RIGEL_REPORTS)/5_route_gcells.txt $(RIGEL_REPORTS)/5_route_congestion.png
 
 $(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/5_route.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_route.odb,$@,flow/scripts/final.tcl,6_final)
@@ -87,6 +89,8 @@ $(RIGEL_BUILD)/6_final.def $(RIGEL_BUILD)/6_final.v: $(RIGEL_BUILD)/6_final.odb
 
 # GDS with the platform's KLayout setup. The LEF paths in the layer file count
 # from the DEF's folder, so the file is generated beside the DEF.
+# The SRAM LEFs also define the bit-cell kit's edge and corner cells, which
+# have no GDS of their own and are never placed.
 $(RIGEL_BUILD)/6_final.gds: $(RIGEL_STAMPS)/6_gds | $(RIGEL_BUILD)/6_final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output $(RIGEL_BUILD)/klayout.lyt \
@@ -95,9 +99,42 @@ $(RIGEL_BUILD)/6_final.gds: $(RIGEL_STAMPS)/6_gds | $(RIGEL_BUILD)/6_final.def
 	    $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef) \
 	  --reference-dir $(abspath $(RIGEL_BUILD)) \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-	klayout -zz -rd design_name=rigel -rd in_def=$(RIGEL_BUILD)/6_final.def \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=rigel -rd in_def=$(RIGEL_BUILD)/6_final.def \
 	  -rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)" \
-	  -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(RIGEL_BUILD)/klayout.lyt -rd layer_map= \
+	  -rd seal_file="" -rd out_file=$(RIGEL_BUILD)/6_final.tmp.gds -rd tech_file=$(RIGEL_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(RIGEL_LOGS)/6_gds.log 2>&1 \
 	  || (tail -20 $(RIGEL_LOGS)/6_gds.log; exit 1)
-	mv $@.tmp $@
+	mv $(RIGEL_BUILD)/6_final.tmp.gds $@
+
+# Hand-off views of the final database. The timing models and parasitics
+# come from one OpenROAD session for each corner.
+VIEWS ?= build/views
+VIEW_SDC = constraints/rigel_func.sdc
+.PHONY: views
+views: $(VIEWS)/rigel.gds $(VIEWS)/rigel.lef $(VIEWS)/rigel.v $(VIEWS)/rigel.sdc \
+  $(VIEWS)/rigel_slow.lib $(VIEWS)/rigel_fast.lib $(VIEWS)/rigel_slow.spef $(VIEWS)/rigel_fast.spef
+
+$(VIEWS)/rigel.gds: $(RIGEL_BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rigel.v: $(RIGEL_BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(RIGEL_BUILD)/6_final.v $@
+
+$(VIEWS)/rigel.sdc: $(VIEW_SDC)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+define write_views
+	@mkdir -p $(VIEWS) $(RIGEL_LOGS)
+	STAGE_INPUT=$(RIGEL_BUILD)/6_final.odb VIEW_CORNER=$(1) VIEWS=$(VIEWS) VIEW_SDC=$(VIEW_SDC) \
+	  openroad -threads $(RIGEL_THREADS) -no_init -no_splash -exit flow/scripts/views.tcl \
+	  > $(RIGEL_LOGS)/7_views_$(1).log 2>&1 || (tail -20 $(RIGEL_LOGS)/7_views_$(1).log; exit 1)
+endef
+
+$(VIEWS)/rigel_slow.lib $(VIEWS)/rigel_slow.spef $(VIEWS)/rigel.lef &: $(RIGEL_BUILD)/6_final.odb flow/scripts/views.tcl $(VIEW_SDC)
+	$(call write_views,slow)
+
+$(VIEWS)/rigel_fast.lib $(VIEWS)/rigel_fast.spef &: $(RIGEL_BUILD)/6_final.odb flow/scripts/views.tcl $(VIEW_SDC)
+	$(call write_views,fast)

@@ -27,6 +27,7 @@ set regfile_padding 1
 set regfile_density_cap 0.55
 set regfile_centre {815.0 640.0}
 set regfile_aspect 1.3
+set capture_row_fill 0.7
 
 # Clock tree
 set cts_buffer sg13g2_buf_8
@@ -34,7 +35,7 @@ set cts_cluster_size 8
 set cts_buffer_distance 100.0
 set sram_clock_advance 0.5
 set hold_margin 0.05
-set setup_margin 0.0
+set setup_margin 0.3
 
 # Routing
 set min_routing_layer Metal2

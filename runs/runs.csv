@@ -12,3 +12,11 @@ cts-2,uncommitted,clock tree (script error at the end),-1.16,-13.24,0.05,,,
 cts-3,uncommitted,clock tree,-0.249,-1.042,0.050,,,
 route-1,uncommitted,global route (detailed route failed),,,,0,,
 place-4,uncommitted,placement,-0.523,-16.358,-0.692,0,,
+route-2,uncommitted,final (GDS failed),-2.62,-622.38,-0.20,0,0,
+scratch-place-4,uncommitted,placement (capture regions; placer diverged),-8.480,-3501.612,-0.614,,,
+scratch-place-5,uncommitted,placement (capture flops fixed),-2.528,-99.226,-0.673,0,,
+scratch-place-6,uncommitted,placement (wire-length limit),-2.890,-60.532,-0.673,0,,
+place-5,uncommitted,placement,-2.399,-140.942,-0.652,0,,
+cts-4,uncommitted,clock tree,-1.88,-158.02,0.04,,,
+route-3,uncommitted,GDS,-1.755,-167.321,-0.008,0,0,
+scratch-place-7,uncommitted,detailed placement (DPL-0017),,,,,,

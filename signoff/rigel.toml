@@ -1,4 +1,4 @@
-include = "signoff/rigel.limits.toml"
+include = ["signoff/rigel.limits.toml", "signoff/rigel_power.toml"]
 design = "design.json"
 patience = 4
 

@@ -122,6 +122,10 @@ foreach corner {slow fast} {
     > $::env(STAGE_REPORTS)/4_cts_setup_$corner.rpt
   report_checks -scenes $corner -path_delay min -group_path_count 1 -format full_clock_expanded \
     > $::env(STAGE_REPORTS)/4_cts_hold_$corner.rpt
+  report_checks -scenes $corner -path_delay max -path_group regfile -group_path_count 5 -format end \
+    > $::env(STAGE_REPORTS)/4_cts_regfile_$corner.rpt
+  report_checks -scenes $corner -path_delay max -path_group regfile -group_path_count 1 \
+    -format full_clock_expanded >> $::env(STAGE_REPORTS)/4_cts_regfile_$corner.rpt
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -13,13 +13,38 @@ write_def $final.def
 write_verilog $final.v
 write_db $::env(STAGE_OUTPUT)
 
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(RIGEL_SDC)
 set_propagated_clock [all_clocks]
+
+# Extraction at the platform's nominal rules, scaled by the 12% spread that
+# sign-off applies on this kit, and read back for each corner. Without
+# read_spef for each corner, the extracted values reached neither corner's
+# delays in full, and the slow corner read 3.7 ns better than in a session
+# with the slow corner alone.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $final.max.spef
+adjust_rc -res_factor [expr {0.88 / 1.12}] -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $final.min.spef
+read_spef -corner slow $final.max.spef
+read_spef -corner fast $final.min.spef
+set metrics [open $reports/6_final_metrics.txt w]
 foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $metrics "setup_wns_${corner}_ns [format %.3f [expr {[sta::worst_slack_scene $scene max] * 1e9}]]"
+  puts $metrics "setup_tns_${corner}_ns [format %.3f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]]"
+  puts $metrics "hold_wns_${corner}_ns [format %.3f [expr {[sta::worst_slack_scene $scene min] * 1e9}]]"
   report_checks -scenes $corner -path_delay max -group_path_count 1 -format full_clock_expanded > $reports/6_final_setup_$corner.rpt
   report_checks -scenes $corner -path_delay min -group_path_count 1 -format full_clock_expanded > $reports/6_final_hold_$corner.rpt
+  report_checks -scenes $corner -path_delay max -path_group regfile -group_path_count 5 -format end \
+    > $reports/6_final_regfile_$corner.rpt
+  report_checks -scenes $corner -path_delay max -path_group regfile -group_path_count 1 \
+    -format full_clock_expanded >> $reports/6_final_regfile_$corner.rpt
 }
+close $metrics
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -19,3 +19,4 @@ foreach master $sram_masters {
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(RIGEL_SDC)
 source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]

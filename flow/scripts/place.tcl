@@ -34,11 +34,19 @@ join_regfile_group $block $group $members
 # legalization, which crashes on padded cells inside a group.
 pad_regfile_group $group $regfile_padding
 
+source [file join [file dirname [info script]] capture_placement.tcl]
+
 # Placement
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 global_placement -timing_driven -skip_io -density $place_density
+foreach inst $capture_flops {
+  $inst setPlacementStatus PLACED
+}
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Port buffers, so that every switching port meets a buffer and not logic
+buffer_ports -inputs -outputs
 
 # Electrical and setup repair at both corners
 estimate_parasitics -placement

@@ -70,9 +70,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # The RTL ties scan_out low; the port moves to the end of the chain
+  # The RTL ties scan_out low. The port moves to the end of the chain, and
+  # the tie cell goes with its old net, or the netlist would show it driving
+  # the port together with the last flop.
   set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
   $port disconnect
   $port connect $previous
+  set ties {}
+  foreach iterm [$tied getITerms] {
+    if {![$iterm isOutputSignal]} {
+      error "scan_out\[$chain\] was tied and also read by [[$iterm getInst] getName]"
+    }
+    lappend ties [$iterm getInst]
+  }
+  foreach tie $ties {
+    odb::dbInst_destroy $tie
+  }
+  odb::dbNet_destroy $tied
   puts "scan chain $chain: [llength $order] flops, ends on [[lindex $order end] getName]"
 }

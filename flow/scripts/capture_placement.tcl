@@ -1,0 +1,121 @@
+# SRAM read capture flops, placed under the macro pins
+#
+# An SRAM delivers its read data late in the cycle (A_DOUT at about 5.5 ns at
+# the slow corner), so the flops that take it must sit under its pins. We
+# trace each macro's A_DOUT nets. A flop whose D is on such a net goes in the
+# rows along that macro's pin face, at its pin. A flop fed from two macros
+# through one gate (the program-buffer fill read, pb0 or pb1) goes at the
+# midpoint of its two pins, in the rows below, so that neither wire is the
+# longer one.
+#
+# The flops are fixed during global placement, so that the placer builds
+# the rest around them, and released for repair and legalization.
+
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+
+# Trace the read data
+set direct {}
+set shared {}
+set faces {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set name [$macro getName]
+  set pin_y ""
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] found x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $macro || ![$load isInputSignal]} continue
+      if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+        if {[[$load getMTerm] getName] eq "D"} {
+          dict lappend direct $name [list $inst $x]
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach next [[$output getNet] getITerms] {
+          set flop [$next getInst]
+          if {[[$flop getMaster] findMTerm CLK] ne "NULL" && [[$next getMTerm] getName] eq "D"} {
+            dict lappend shared [$flop getName] $x
+          }
+        }
+      }
+    }
+  }
+  if {$pin_y eq ""} continue
+  set box [$macro getBBox]
+  dict set faces $name [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) ? "south" : "north"}]
+}
+
+# Lay out flops, each given as {inst x}, in rows from first_y outwards (step
+# is one row up or down). Flops are sorted by x and dealt to the rows in
+# turn, with enough rows that none is filled beyond capture_row_fill.
+proc place_capture_rows {flops first_y step row_orients site_width row_height fill} {
+  set flops [lsort -integer -index 1 $flops]
+  set span [expr {max(1, [lindex $flops end 1] - [lindex $flops 0 1])}]
+  set width [[[lindex $flops 0 0] getMaster] getWidth]
+  set rows [expr {max(1, int(ceil(double($width) * [llength $flops] / ($fill * $span))))}]
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$first_y + $row * $step * $row_height}]
+    if {![dict exists $row_orients $y]} {
+      error "no row at y = [ord::dbu_to_microns $y] um for SRAM capture flops"
+    }
+    set limit ""
+    for {set index $row} {$index < [llength $flops]} {incr index $rows} {
+      lassign [lindex $flops $index] inst x
+      set left [expr {($x - $width / 2) / $site_width * $site_width}]
+      if {$limit ne "" && $left < $limit} {
+        set left $limit
+      }
+      set limit [expr {$left + [[$inst getMaster] getWidth]}]
+      $inst setOrient [dict get $row_orients $y]
+      $inst setLocation $left $y
+      $inst setPlacementStatus FIRM
+    }
+  }
+  return $rows
+}
+
+# One set of rows a macro, outside the halo on its pin face
+set halo [ord::microns_to_dbu $sram_pin_halo]
+set capture_flops {}
+set shared_first ""
+dict for {name flops} $direct {
+  # The line queue's flops stay with the placer: pinned in rows under the
+  # program buffer they put 1.7 ns on the queue head select (route-3).
+  if {[string match pb* $name]} continue
+  set box [[$block findInst $name] getBBox]
+  if {[dict get $faces $name] eq "south"} {
+    set first [expr {([$box yMin] - $halo) / $row_height * $row_height - $row_height}]
+    set rows [place_capture_rows $flops $first -1 $row_orients $site_width $row_height $capture_row_fill]
+    set below [expr {$first - $rows * $row_height}]
+    set shared_first [expr {$shared_first eq "" ? $below : min($shared_first, $below)}]
+  } else {
+    set first [expr {([$box yMax] + $halo + $row_height - 1) / $row_height * $row_height}]
+    set rows [place_capture_rows $flops $first 1 $row_orients $site_width $row_height $capture_row_fill]
+  }
+  foreach entry $flops {
+    lappend capture_flops [lindex $entry 0]
+  }
+  puts "SRAM capture $name: [llength $flops] flops in $rows rows"
+}
+
+# Fill-read flops at the midpoint of their two source pins
+if {[dict size $shared] > 0 && $shared_first ne ""} {
+  set flops {}
+  dict for {name xs} $shared {
+    set inst [$block findInst $name]
+    lappend flops [list $inst [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+    lappend capture_flops $inst
+  }
+  set rows [place_capture_rows $flops $shared_first -1 $row_orients $site_width $row_height $capture_row_fill]
+  puts "SRAM fill-read capture: [llength $flops] flops in $rows rows"
+}
