@@ -8,7 +8,7 @@ include flow/flow.mk
 
 .PHONY: all model-test cases cases-check bench ci early floorplan-check scan-check four-state signoff clean
 
-all: gds
+all: gds views
 
 # Reference model
 model-test:
@@ -45,7 +45,7 @@ four-state: $(FINAL_NETLIST)
 ci: model-test cases-check bench early floorplan-check
 
 # Full rebuild and sign-off
-signoff: gds
+signoff: gds views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) scan-check four-state
 

@@ -11,7 +11,8 @@ load path, result visibility, fill arbitration and resets.
 
 Testbench runs are named by their ``+test=`` argument and flow runs by their
 name in ``runs/runs.csv``. Every testbench run named here passed on the RTL,
-which was then built with ``MAC_SLOTS = 3``. An entry marked (pending) has not
+which was then built with ``MAC_SLOTS = 3``, and passed again with two slots
+in the sign-off run ``signoff-2``. An entry marked (pending) has not
 been run yet.
 
 First round
@@ -114,7 +115,7 @@ First round
        run cannot be met with two slots and stays open.
      - Trial synthesis ``synth-m2`` and ``synth-m3``. The sign-off size check
        counts 29,948 logic cells with two slots. The workload run with two
-       slots (pending).
+       slots gives 4.00 (``signoff-2``).
    * - R9
      - At the estimate the core is 1,607 um wide, and the program buffer row
        with a 40 um gap needs 1,609 um.
@@ -124,8 +125,9 @@ First round
        face-to-face pair.
      - Placements ``place-3`` and ``place-4`` keep the row in a 1,610 um core
        at 54.1 % utilization. ``flow/check_floorplan.py`` passed on
-       ``place-3`` and failed on a copy with ``dx1`` mirrored. The outline at
-       RTL freeze (pending).
+       ``place-3`` and failed on a copy with ``dx1`` mirrored. The routed
+       ``route-3`` reached 60.0 %, so the outline at RTL freeze is a core of
+       1,664 x 1,110 um, not yet routed.
    * - R10
      - A channel flop a few microns from an SRAM input misses hold by up to
        0.76 ns at the slow corner and 0.39 ns at the fast corner, on 578
@@ -136,8 +138,9 @@ First round
        cells are budgeted.
      - ``place-4``: SRAM input hold -0.692 ns slow and -0.288 ns fast before
        repair. ``cts-3``: 0.056 ns slow and 0.051 ns fast after 236 hold
-       buffers, read path slack 0.407 ns slow. Timing with extracted
-       parasitics (pending).
+       buffers, read path slack 0.407 ns slow. With extracted
+       parasitics (``signoff-2``) hold passes at the SRAM inputs at both corners,
+       and the worst setup path (-1.737 ns) is the line-queue select.
    * - R11
      - A 100 um bank channel with the kit's 40 um halo leaves a 20 um strip,
        which cannot hold the bank's 214 flops.
@@ -226,5 +229,5 @@ Second round
        cycle before the wrapper flops sample it.
      - ``+test=resets``: ``rst_n`` at eight consecutive phases of the store
        loop with fill traffic, every row outside the program's and the
-       traffic's reach read back unchanged. Timing of the reset tree at
-       sign-off (pending).
+       traffic's reach read back unchanged. Recovery and removal of the
+       reset tree pass at sign-off (``signoff-2``).

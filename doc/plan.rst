@@ -585,13 +585,14 @@ measures ``macs_per_cycle`` with and without fill traffic.
 ==================================  ============  ==================
 figure (bench run ``workload``)     three slots   two slots
 ==================================  ============  ==================
-``macs_per_cycle``, no fill         6.00          (not measured yet)
-``macs_per_cycle``, with fill       6.00          (not measured yet)
-``fill_beats_per_cycle``            0.33          (not measured yet)
+``macs_per_cycle``, no fill         6.00          4.00
+``macs_per_cycle``, with fill       6.00          4.00
+``fill_beats_per_cycle``            0.33          0.33
 ==================================  ============  ==================
 
 The three-slot figures are from the RTL with ``MAC_SLOTS = 3``, before the
-size was set. With two slots the run can give at most four.
+size was set. The two-slot figures are from the sign-off run ``signoff-2``,
+which reaches the two-slot peak of four.
 
 
 Clocks and crossings
@@ -839,9 +840,11 @@ macros over the core area.
 For the trial the core is kept at 1,610 x 1,070 um. The cells of ``synth-m2``
 take about 496,000 um2 with buffers, and with scan flops and 15 % for the tree
 and repair the cells and macros come to about 950,000 um2, 55 % of that core.
-Placement ``place-4`` reached 54.1 %. The outline is set from the measured
-area at RTL freeze and never grows afterwards. Its size is (not measured
-yet).
+Placement ``place-4`` reached 54.1 %. The routed block ``route-3`` on this core came to 60.0 % (cells 649,341 um2
+and macros 384,315 um2 over 1,722,196 um2 in ``signoff-2``), so the outline
+set at RTL freeze (commit 6b59ba0) is a core of 1,664 x 1,110 um (1.50:1),
+which gives 56 % at that cell area. The outline never grows afterwards. No run has been routed
+on it yet.
 
 Placement
 ---------
@@ -895,7 +898,8 @@ straps that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps, which
 are the block's supply pins. TopMetal2 is left to the chip. Static IR drop is
 analysed with feeds where an assumed chip TopMetal2 grid crosses the TopMetal1
 straps, and the limit of 2 % per rail is the block's share of the chip's
-budget. The result is (not measured yet).
+budget. We assume a chip TopMetal2 grid of 200 um for each net, and
+``signoff-2`` measured 0.13 % (1.5 mV) at the workload's power of 26.3 mW.
 
 
 Clocking plan
@@ -951,8 +955,10 @@ The slow corner binds setup with 5 % OCV and 0.22 ns uncertainty, and hold is
 met at the fast corner too. Long paths are fixed in the RTL during the trial
 synthesis, until placed timing at the slow corner with scan flops, clock
 gates, OCV and uncertainty is within about 5 % of the period (0.37 ns).
-``place-4`` misses that by 0.15 ns, and ``cts-3`` is within it. Timing after
-routing is (not measured yet).
+``place-4`` misses that by 0.15 ns, and ``cts-3`` is within it. After routing and
+extraction ``signoff-2`` measured -1.737 ns of setup slack at the slow corner
+and -0.012 ns of hold at the fast corner, with the line-queue flops pinned
+under the program buffer as the main cause (``runs/signoff-1.rst``).
 
 
 Model and assembler

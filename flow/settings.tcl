@@ -1,8 +1,10 @@
 # Rigel-DSP implementation settings, by stage
 
 # Floorplan
-set core_width 1610.0
-set core_height 1070.0
+# Core outline set at RTL freeze from the routed cell area of route-3 at 56%.
+# It never grows from here.
+set core_width 1664.0
+set core_height 1110.0
 set core_margin 10.0
 set target_utilization 56.0
 set sram_pin_halo 10.0

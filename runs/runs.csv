@@ -20,3 +20,8 @@ place-5,uncommitted,placement,-2.399,-140.942,-0.652,0,,
 cts-4,uncommitted,clock tree,-1.88,-158.02,0.04,,,
 route-3,uncommitted,GDS,-1.755,-167.321,-0.008,0,0,
 scratch-place-7,uncommitted,detailed placement (DPL-0017),,,,,,
+signoff-1,3e06db9,sign-off of route-3 (FAIL: slack electrical goals record),-1.737,-164.9,-0.012,0,0,1722196
+route-4a,uncommitted,detailed placement (DPL-0017),,,,,,
+route-4b,uncommitted,detailed placement (DPL-0017),,,,,,
+route-4c,uncommitted,detailed placement (DPL-0017),,,,,,
+signoff-2,3e06db9,sign-off of route-3 (FAIL: slack electrical goals),-1.737,-164.9,-0.012,0,0,1722196

@@ -139,3 +139,9 @@ reason = "the cycle counter stops at done, and APB reads it only while the synch
 what = "unread_input"
 names = ["apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[2]", "apb_pstrb[3]"]
 reason = "the widest writable register is START_PC with 10 bits, so the upper write data bits and their strobes are reserved"
+
+# Floorplan target of the specification: cells and macros over the core
+[[goal]]
+figure = "utilisation_pct"
+min = 55.0
+max = 57.0

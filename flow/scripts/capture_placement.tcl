@@ -89,9 +89,6 @@ set halo [ord::microns_to_dbu $sram_pin_halo]
 set capture_flops {}
 set shared_first ""
 dict for {name flops} $direct {
-  # The line queue's flops stay with the placer: pinned in rows under the
-  # program buffer they put 1.7 ns on the queue head select (route-3).
-  if {[string match pb* $name]} continue
   set box [[$block findInst $name] getBBox]
   if {[dict get $faces $name] eq "south"} {
     set first [expr {([$box yMin] - $halo) / $row_height * $row_height - $row_height}]
@@ -109,7 +106,10 @@ dict for {name flops} $direct {
 }
 
 # Fill-read flops at the midpoint of their two source pins
-if {[dict size $shared] > 0 && $shared_first ne ""} {
+if {[dict size $shared] > 0} {
+  if {$shared_first eq ""} {
+    error "fill-read capture flops found, but no macro with pins facing south"
+  }
   set flops {}
   dict for {name xs} $shared {
     set inst [$block findInst $name]

@@ -45,9 +45,6 @@ foreach inst $capture_flops {
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Port buffers, so that every switching port meets a buffer and not logic
-buffer_ports -inputs -outputs
-
 # Electrical and setup repair at both corners
 estimate_parasitics -placement
 repair_design
