@@ -457,6 +457,16 @@ Fetch predicts from its own copy, which it reloads from the committed state at
 every refetch, so an iteration spent on lines that are later discarded is
 never lost.
 
+A line stays in the queue for four cycles, from its read in F1 to the cycle
+in which AL finishes with it, so four entries sustain one line a cycle only if
+fetch can read into the entry that AL frees in the same cycle. That decision
+is on the longest path of the front end. The queue therefore keeps a one-hot
+copy of its head pointer for the entry flags, and hands the aligner the
+template nibble of each word of the head line. The aligner takes the nibble at
+``pc`` through a one-hot copy of ``pc[1:0]`` and decides the release from
+those alone, without the 220-bit window mux and the slot crossbar. The
+decision equals the one that advances the queue.
+
 A LOOP syllable ``loop l, n, end`` sets loop level ``l`` (0 or 1) to run ``n``
 times (0 to 255). The body starts at the word after the LOOP bundle, and
 ``end`` is the word address of the last word of the last bundle of the body
@@ -485,12 +495,15 @@ falls through. The cases that need care:
   never loops back. Such a loop still gives the model's results, but it costs
   a refetch on every pass.
 
-A body runs at full rate only when it starts at word 0 of a line. Otherwise a
-body of N four-word bundles spans N+1 lines and issues N bundles in N+1
-cycles. For example an unaligned one-bundle FIR loop issues one bundle every
-two cycles, two lane MACs a cycle instead of four. Unaligned bodies still run
-correctly. The assembler's ``.align`` directly after a LOOP bundle places its
-one-word NOP bundles in front of the LOOP bundle, so the body starts at word 0.
+Fetch reads one line a cycle, so an iteration takes one cycle for each of its
+bundles or for each line it reads, whichever count is larger. A body of
+four-word bundles therefore runs at full rate only when it starts at word 0 of
+a line. Otherwise a body of N four-word bundles spans N+1 lines and issues N
+bundles in N+1 cycles. For example an unaligned one-bundle FIR loop issues one
+bundle every two cycles, two lane MACs a cycle instead of four. Unaligned
+bodies still run correctly. The assembler's ``.align`` directly after a LOOP
+bundle places its one-word NOP bundles in front of the LOOP bundle, so the
+body starts at word 0.
 
 If fetch has already passed the end line of a short body when the LOOP reaches
 AL, the front end refetches once on loop entry. The table gives the cost of

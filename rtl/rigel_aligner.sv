@@ -17,6 +17,7 @@ module rigel_aligner
 
   // Line queue
   input  logic [127:0] head_line,
+  input  logic [15:0]  head_templates,
   input  logic         head_ready,
   input  logic         head_loops_back,
   input  logic [1:0]   head_exit_word,
@@ -96,6 +97,18 @@ module rigel_aligner
   logic         restart;
   logic         halt_now;
   logic [9:0]   next_pc;
+  logic [9:0]   pc_load;
+
+  logic [3:0]   pc_word_select;
+  logic [1:0]   fast_word;
+  logic [3:0]   fast_template;
+  logic [1:0]   fast_length;
+  logic [2:0]   fast_position;
+  logic         fast_span;
+  logic         fast_loops_back;
+  logic [1:0]   fast_exit_word;
+  logic         fast_line_done;
+  logic         fast_fire;
 
   logic         pc_clk;
   logic         valid_clk;
@@ -151,15 +164,7 @@ module rigel_aligner
       default: slot_valid = 5'b11111;
     endcase
 
-    if (template_code < 4'd5) begin
-      length_code = 2'd0;
-    end else if (template_code < 4'd9) begin
-      length_code = 2'd1;
-    end else if (template_code < 4'd12) begin
-      length_code = 2'd2;
-    end else begin
-      length_code = 2'd3;
-    end
+    length_code = template_length(template_code);
   end
 
   // Slot crossbar
@@ -222,7 +227,33 @@ module rigel_aligner
   assign halt_now = (fire && is_halt) || halt_req;
 
   assign consume_count = fire ? ({1'b0, span} + {1'b0, line_done}) : 2'd0;
-  assign release_entry = fire && (span || line_done);
+
+  // Entry release for fetch
+  // The same decision as consume_count, taken from the queue's template
+  // nibbles and a one-hot copy of pc[1:0]. Fetch issues into the entry freed
+  // in this cycle, and the full path through the bundle mux and the template
+  // decode was too long for that.
+  always_comb begin
+    fast_template = '0;
+    for (int word = 0; word < 4; word++) begin
+      fast_template |= head_templates[4 * word +: 4] & {4{pc_word_select[word]}};
+    end
+
+    fast_length = template_length(fast_template);
+  end
+
+  assign fast_word = {pc_word_select[3] || pc_word_select[2], pc_word_select[3] || pc_word_select[1]};
+  assign fast_position = {1'b0, fast_word} + {1'b0, fast_length};
+  assign fast_span = fast_position[2];
+  assign fast_loops_back = fast_span ? next_loops_back : head_loops_back;
+  assign fast_exit_word = fast_span ? next_exit_word : head_exit_word;
+  assign fast_line_done = (fast_position[1:0] == 2'd3)
+                          || (fast_loops_back && (fast_position[1:0] == fast_exit_word));
+  assign fast_fire = active
+                     && head_ready
+                     && (!fast_span || next_ready)
+                     && !(fast_span && head_loops_back);
+  assign release_entry = fast_fire && (fast_span || fast_line_done);
 
   assign restart = !halt_now && (refetch || broken_window);
   assign reload = restart;
@@ -250,11 +281,15 @@ module rigel_aligner
     .gated_clk(pc_clk)
   );
 
+  assign pc_load = start ? start_word : next_pc;
+
   always_ff @(posedge pc_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pc <= '0;
+      pc_word_select <= 4'b0001;
     end else begin
-      pc <= start ? start_word : next_pc;
+      pc <= pc_load;
+      pc_word_select <= 4'b0001 << pc_load[1:0];
     end
   end
 

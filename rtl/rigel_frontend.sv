@@ -64,6 +64,7 @@ module rigel_frontend (
   logic         queue_full;
   logic         pending_jump;
   logic [127:0] head_line;
+  logic [15:0]  head_templates;
   logic         head_ready;
   logic         head_loops_back;
   logic [1:0]   head_exit_word;
@@ -141,6 +142,7 @@ module rigel_frontend (
     .full(queue_full),
     .pending_jump(pending_jump),
     .head_line(head_line),
+    .head_templates(head_templates),
     .head_ready(head_ready),
     .head_loops_back(head_loops_back),
     .head_exit_word(head_exit_word),
@@ -161,6 +163,7 @@ module rigel_frontend (
     .start_word(start_word),
     .halt_req(halt_req),
     .head_line(head_line),
+    .head_templates(head_templates),
     .head_ready(head_ready),
     .head_loops_back(head_loops_back),
     .head_exit_word(head_exit_word),

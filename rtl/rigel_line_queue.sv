@@ -20,6 +20,7 @@ module rigel_line_queue (
   output logic         full,
   output logic         pending_jump,
   output logic [127:0] head_line,
+  output logic [15:0]  head_templates,
   output logic         head_ready,
   output logic         head_loops_back,
   output logic [1:0]   head_exit_word,
@@ -38,6 +39,8 @@ module rigel_line_queue (
   logic [3:0]   level;
 
   logic [1:0]   head;
+  logic [3:0]   head_select;
+  logic [3:0]   next_select;
   logic [2:0]   count;
   logic [1:0]   tail;
   logic [1:0]   next;
@@ -85,6 +88,23 @@ module rigel_line_queue (
       land_index <= flight_index;
     end
   end
+
+  // One-hot head
+  // A copy of head for the flag and template muxes, so that the fetch
+  // decision does not wait for the select tree of the 512 data flops.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head_select <= 4'b0001;
+    end else if (flush) begin
+      head_select <= 4'b0001;
+    end else if (consume_count == 2'd1) begin
+      head_select <= {head_select[2:0], head_select[3]};
+    end else if (consume_count == 2'd2) begin
+      head_select <= {head_select[1:0], head_select[3:2]};
+    end
+  end
+
+  assign next_select = {head_select[2:0], head_select[3]};
 
   // Entry flags
   // A reserve can reuse the entry that is consumed in the same cycle, so the
@@ -148,15 +168,32 @@ module rigel_line_queue (
 
   // Window for the aligner
   assign head_line = line_data[128 * head +: 128];
-  assign head_ready = ready[head];
-  assign head_loops_back = loops_back[head];
-  assign head_exit_word = exit_word[head];
-  assign head_level = level[head];
   assign next_line = line_data[128 * next +: 92];
-  assign next_ready = ready[next];
-  assign next_loops_back = loops_back[next];
-  assign next_exit_word = exit_word[next];
-  assign next_level = level[next];
+
+  always_comb begin
+    head_templates = '0;
+    head_ready = 1'b0;
+    head_loops_back = 1'b0;
+    head_exit_word = '0;
+    head_level = 1'b0;
+    next_ready = 1'b0;
+    next_loops_back = 1'b0;
+    next_exit_word = '0;
+    next_level = 1'b0;
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int word = 0; word < 4; word++) begin
+        head_templates[4 * word +: 4] |= line_data[128 * entry + 32 * word +: 4] & {4{head_select[entry]}};
+      end
+      head_ready |= ready[entry] & head_select[entry];
+      head_loops_back |= loops_back[entry] & head_select[entry];
+      head_exit_word |= exit_word[entry] & {2{head_select[entry]}};
+      head_level |= level[entry] & head_select[entry];
+      next_ready |= ready[entry] & next_select[entry];
+      next_loops_back |= loops_back[entry] & next_select[entry];
+      next_exit_word |= exit_word[entry] & {2{next_select[entry]}};
+      next_level |= level[entry] & next_select[entry];
+    end
+  end
 
   assign pending_jump = |loops_back;
 

@@ -53,4 +53,16 @@ package rigel_pkg;
   localparam logic [11:0] APB_ID = 12'h014;
   localparam logic [31:0] RIGEL_ID = 32'h52494745;
 
+  // Bundle length in words, less one
+  function automatic logic [1:0] template_length(input logic [3:0] code);
+    if (code < 4'd5) begin
+      return 2'd0;
+    end else if (code < 4'd9) begin
+      return 2'd1;
+    end else if (code < 4'd12) begin
+      return 2'd2;
+    end
+    return 2'd3;
+  endfunction
+
 endpackage

@@ -494,10 +494,39 @@ def case_loops():
     bench.delta(runs[1], runs[2], 20 * rate)
     bench.delta(runs[2], runs[3], 20 * rate)
 
-    for outer, inner in ((3, 4), (1, 0), (0, 3), (2, 1), (40, 2)):
+    runs = {}
+    for outer, inner in ((3, 4), (1, 0), (0, 3), (2, 1), (40, 2), (30, 2), (30, 3)):
         bench.program("loop_levels.s", outer=outer, inner=inner)
-        bench.run()
+        runs[outer, inner] = bench.run()
         bench.check_changed()
+
+    # The outer end bundle crosses into a line tagged with level 1. One more
+    # pass of the aligned inner body moves that line to another queue entry
+    # and must cost its three bundles alone. With 30 outer passes both runs
+    # conflict on every outer end bundle, so their stalls are the same.
+    bench.delta(runs[30, 2], runs[30, 3], 30 * 3)
+
+    # Six one-word bundles over two lines keep the queue full while AL works
+    # through a line. Either level runs the body at one bundle a cycle.
+    runs = {}
+    for level, count in ((0, 10), (0, 30), (1, 30)):
+        image = bench.program("loop_midline.s", level=level, count=count)
+        runs[level, count] = bench.run()
+        bench.check_changed()
+    assert image.labels["midline"] % 4 == 0 and image.labels["midline_end"] % 4 == 1
+    bench.delta(runs[0, 10], runs[0, 30], 20 * 6)
+    bench.delta(runs[0, 30], runs[1, 30], 0)
+
+    # Three bundles over three lines, two of them crossing a line, so the
+    # queue stays full. Fetch must reload the entry that AL frees in the same
+    # cycle, or a crossing bundle waits for its second line.
+    runs = {}
+    for count in (20, 60):
+        image = bench.program("loop_crossing.s", count=count)
+        runs[count] = bench.run()
+        bench.check_changed()
+    assert image.labels["crossing"] % 4 == 3 and image.labels["crossing_end"] % 4 == 3
+    bench.delta(runs[20], runs[60], 40 * 3)
     bench.check_all()
     return bench
 
