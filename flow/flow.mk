@@ -13,7 +13,7 @@ RIGEL_ORFS = $(RIGEL_BUILD)/orfs
 RIGEL_ORFS_RESULTS = $(RIGEL_ORFS)/results/ihp-sg13g2/rigel/base
 FLOW_SDC = constraints/rigel_flow.sdc
 STAMP = python3 flow/stamp.py
-STAGE_SCRIPTS = flow/settings.tcl flow/scripts/load.tcl flow/scripts/rc.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+STAGE_SCRIPTS = flow/scripts/load.tcl flow/scripts/rc.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
 
 # One stage: input database, output database, script, log and report folder
 define run_stage
@@ -39,16 +39,19 @@ FORCE:
 $(RIGEL_STAMPS)/1_synth: FORCE
 	@$(STAMP) $@ $(RIGEL_RTL) flow/config.mk $(FLOW_SDC) --value MAC_SLOTS=$(MAC_SLOTS)
 $(RIGEL_STAMPS)/2_floorplan: $(RIGEL_STAMPS)/1_synth FORCE
-	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/grid.tcl
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/grid.tcl \
+	  $(foreach s,Floorplan Pins Scan,--section "flow/settings.tcl:$(s)")
 $(RIGEL_STAMPS)/3_place: $(RIGEL_STAMPS)/2_floorplan FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/place.tcl flow/scripts/regfile_group.tcl \
 	  flow/scripts/capture_placement.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl \
-	  flow/scripts/route_layers.tcl flow/scripts/repair.tcl
+	  flow/scripts/route_layers.tcl flow/scripts/repair.tcl \
+	  --section "flow/settings.tcl:Routing layers" --section flow/settings.tcl:Placement
 $(RIGEL_STAMPS)/4_cts: $(RIGEL_STAMPS)/3_place FORCE
-	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/cts.tcl flow/scripts/regfile_group.tcl flow/scripts/repair.tcl
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/cts.tcl flow/scripts/regfile_group.tcl flow/scripts/repair.tcl \
+	  --section "flow/settings.tcl:Clock tree"
 $(RIGEL_STAMPS)/5_route: $(RIGEL_STAMPS)/4_cts FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/route_layers.tcl flow/scripts/repair.tcl flow/scripts/regfile_group.tcl \
-	  flow/scripts/route_report.tcl flow/congestion_map.py
+	  flow/scripts/route_report.tcl flow/congestion_map.py --section flow/settings.tcl:Routing
 $(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_route FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/final.tcl
 $(RIGEL_STAMPS)/6_gds: $(RIGEL_STAMPS)/6_final FORCE

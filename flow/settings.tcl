@@ -21,6 +21,12 @@ set east_pins {scan_*}
 # Scan
 set scan_chains 8
 
+# Routing layers
+# Placement estimates with them too.
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set routing_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+
 # Placement
 set place_density 0.62
 set regfile_module u_execute.u_regfile
@@ -30,17 +36,15 @@ set regfile_density_cap 0.55
 set regfile_centre {815.0 640.0}
 set regfile_aspect 1.3
 set capture_row_fill 0.7
+set capture_line_queue 0
+set setup_margin 0.3
 
 # Clock tree
 set cts_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_buffer_distance 100.0
 set sram_clock_advance 0.5
-set hold_margin 0.05
-set setup_margin 0.3
+set hold_margin 0.08
 
 # Routing
-set min_routing_layer Metal2
-set max_routing_layer Metal5
-set routing_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -25,3 +25,7 @@ route-4a,uncommitted,detailed placement (DPL-0017),,,,,,
 route-4b,uncommitted,detailed placement (DPL-0017),,,,,,
 route-4c,uncommitted,detailed placement (DPL-0017),,,,,,
 signoff-2,3e06db9,sign-off of route-3 (FAIL: slack electrical goals),-1.737,-164.9,-0.012,0,0,1722196
+scratch-place-8,uncommitted,placement (line queue to the placer),-1.159,-64.259,-0.674,0,,
+place-6a,uncommitted,detailed placement (DPL-0017),,,,,,
+place-6b,uncommitted,placement,-1.108,-4.035,-0.666,0,,
+place-6,uncommitted,placement,0.064,0.000,-0.666,0,,

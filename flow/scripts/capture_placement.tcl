@@ -84,17 +84,29 @@ proc place_capture_rows {flops first_y step row_orients site_width row_height fi
   return $rows
 }
 
-# One set of rows a macro, outside the halo on its pin face
+# One set of rows a macro, outside the halo on its pin face. The program
+# buffer's outputs feed the line queue, four entry flops a pin, which are left
+# to the placer (capture_line_queue 0): in rows of their own they spread along
+# the whole macro row and the queue's head select has to reach all of them.
 set halo [ord::microns_to_dbu $sram_pin_halo]
 set capture_flops {}
 set shared_first ""
 dict for {name flops} $direct {
   set box [[$block findInst $name] getBBox]
-  if {[dict get $faces $name] eq "south"} {
+  set program_buffer [expr {[[[$block findInst $name] getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"}]
+  if {[dict get $faces $name] eq "south" && $program_buffer} {
     set first [expr {([$box yMin] - $halo) / $row_height * $row_height - $row_height}]
+    if {!$capture_line_queue} {
+      set shared_first [expr {$shared_first eq "" ? $first : max($shared_first, $first)}]
+      puts "SRAM capture $name: [llength $flops] line-queue flops left to the placer"
+      continue
+    }
     set rows [place_capture_rows $flops $first -1 $row_orients $site_width $row_height $capture_row_fill]
     set below [expr {$first - $rows * $row_height}]
     set shared_first [expr {$shared_first eq "" ? $below : min($shared_first, $below)}]
+  } elseif {[dict get $faces $name] eq "south"} {
+    set first [expr {([$box yMin] - $halo) / $row_height * $row_height - $row_height}]
+    set rows [place_capture_rows $flops $first -1 $row_orients $site_width $row_height $capture_row_fill]
   } else {
     set first [expr {([$box yMax] + $halo + $row_height - 1) / $row_height * $row_height}]
     set rows [place_capture_rows $flops $first 1 $row_orients $site_width $row_height $capture_row_fill]
@@ -108,7 +120,7 @@ dict for {name flops} $direct {
 # Fill-read flops at the midpoint of their two source pins
 if {[dict size $shared] > 0} {
   if {$shared_first eq ""} {
-    error "fill-read capture flops found, but no macro with pins facing south"
+    error "fill-read capture flops found, but no program buffer with pins facing south"
   }
   set flops {}
   dict for {name xs} $shared {

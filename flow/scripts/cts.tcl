@@ -23,6 +23,55 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list [list $cts_buffer sg13g2_
   -sink_clustering_max_diameter 60 -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets -apply_ndr none
 
+# The tree builder can leave a root buffer over the library's fanout limit
+# of 8 where a clock has few sinks (the APB clock's root drove 16 leaf
+# buffers). Such a net's loads are dealt by position to new buffers of the
+# tree's own type, at most eight each, so that the branch gains one level.
+proc split_clock_fanout {block master limit} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+    set loads [lsearch -all -inline -not [$net getITerms] $driver]
+    if {[llength $loads] <= $limit} continue
+    set sorted {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      lappend sorted [list $load $x $y]
+    }
+    set sorted [lsort -integer -index 1 $sorted]
+    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+    if {$groups > $limit} {
+      error "clock net [$net getName] has [llength $loads] loads, too many for one split"
+    }
+    for {set index 0} {$index < $groups} {incr index} {
+      set members [lrange $sorted [expr {$index * $limit}] [expr {($index + 1) * $limit - 1}]]
+      set name split_[$net getName]_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set local [odb::dbNet_create $block ${name}_net]
+      $local setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member load x y
+        $load disconnect
+        $load connect $local
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $local
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+    }
+    puts "clock net [$net getName]: [llength $loads] loads split over $groups buffers"
+    incr count
+  }
+  return $count
+}
+
 # Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(RIGEL_SDC)
@@ -99,6 +148,7 @@ dict for {name entry} $sram_clocks {
   $driver setSourceType TIMING
   puts "SRAM clock $name from [$best getName]"
 }
+split_clock_fanout $block [[ord::get_db] findMaster $cts_buffer] 8
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -112,7 +162,8 @@ if {[remove_rebuffer_runs $block] > 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin
-join_regfile_group $block $group [regfile_members $block $regfile_module.]
+join_regfile_group $block $group [regfile_members $block $regfile_module.] 1
+clamp_regfile_group $block $group
 
 detailed_placement
 check_placement -verbose

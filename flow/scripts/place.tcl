@@ -45,19 +45,24 @@ foreach inst $capture_flops {
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Port buffers, so that no port reaches logic directly
+buffer_ports
+
 # Electrical and setup repair at both corners
 estimate_parasitics -placement
 repair_design
-join_regfile_group $block $group [regfile_members $block $regfile_module.]
+join_regfile_group $block $group [regfile_members $block $regfile_module.] 1
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 if {[remove_rebuffer_runs $block] > 0} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
 }
-join_regfile_group $block $group [regfile_members $block $regfile_module.]
+join_regfile_group $block $group [regfile_members $block $regfile_module.] 1
+join_regfile_group $block $group {} 1
 
 pad_regfile_group $group 0
+clamp_regfile_group $block $group
 detailed_placement
 check_placement -verbose
 write_db $::env(STAGE_OUTPUT)

@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] regfile_group.tcl]
 set block [ord::get_db_block]
+set group [$block findGroup regfile]
 set reports $::env(STAGE_REPORTS)
 
 # Port budgets follow the built tree
@@ -19,10 +21,10 @@ estimate_parasitics -global_routing
 # Repair on global-route parasitics
 # The estimates of placement miss the detours of the real routes, so design
 # and timing are repaired again here before the detailed router runs. New
-# cells stay out of the register-file group, whose region has no room left
-# for them (DPL-0017).
+# cells stay out of the register-file group.
 repair_design
 global_route -start_incremental
+clamp_regfile_group $block $group
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -31,6 +33,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+clamp_regfile_group $block $group
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
