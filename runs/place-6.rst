@@ -74,9 +74,15 @@ worse than -0.37 ns) with 0.064 ns to spare. Its worst path is
 figures are the raw miss. ``flow/check_floorplan.py`` passed on its database.
 The picture is ``runs/place-6.png``.
 
-Not checked
------------
+Rebuilt placement
+-----------------
 
 ``place-6`` ran before the length decode of the aligner moved into a package
-function (``template_length``), which changes no logic. The routed run that
-follows starts again from synthesis.
+function (``template_length``), which changes no logic but gives Yosys and
+ABC a different netlist. ``make gds`` on commit cfa1678 placed it again as
+``place-7``: slow-corner setup -0.192 ns on one endpoint
+(``u_execute.u_mac0.wb_result[4]``), TNS -0.192 ns, fast +2.624 ns, SRAM read
+path +0.162 ns, 415 SRAM inputs failing hold before the tree, bank channels
+37.4 % (X) and 23.8 % (Y), fence 53.5 %, utilization 51.6 %, no congested
+gcell. That also meets the placed target. The routed runs start from
+``place-7``.

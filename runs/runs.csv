@@ -29,3 +29,5 @@ scratch-place-8,uncommitted,placement (line queue to the placer),-1.159,-64.259,
 place-6a,uncommitted,detailed placement (DPL-0017),,,,,,
 place-6b,uncommitted,placement,-1.108,-4.035,-0.666,0,,
 place-6,uncommitted,placement,0.064,0.000,-0.666,0,,
+place-7,cfa1678,placement,-0.192,-0.192,-0.685,0,,
+route-5,cfa1678,clock tree (stopped at global route),-0.62,-33.49,0.05,,,

@@ -156,8 +156,10 @@ report_clock_latency -clock clk > $::env(STAGE_REPORTS)/4_cts_latency.rpt
 
 # Setup, then hold at both corners. Shift paths are repaired too, because
 # the flow constraints leave scan_en free.
+# Only long rebuffer runs come out here. In route-5 taking out every pair
+# as well took the tree stage from -0.20 to -0.64 ns.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-if {[remove_rebuffer_runs $block] > 0} {
+if {[remove_rebuffer_runs $block 5] > 0} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
 }
@@ -165,6 +167,12 @@ repair_timing -hold -hold_margin $hold_margin
 join_regfile_group $block $group [regfile_members $block $regfile_module.] 1
 clamp_regfile_group $block $group
 
+detailed_placement
+
+# Hold buffers and legalization move cells on setup paths, so setup gets a
+# last pass by sizing alone, which moves nothing.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
