@@ -149,6 +149,62 @@ dict for {name entry} $sram_clocks {
   puts "SRAM clock $name from [$best getName]"
 }
 split_clock_fanout $block [[ord::get_db] findMaster $cts_buffer] 8
+
+# Far sinks
+# The tree builder put pb1.enable_q, 800 um from the rest of its cluster, on
+# that cluster's leaf net (route-6), and its clock pin then missed the slew
+# limit. A sink over 400 um from its leaf buffer gets a buffer of its own
+# beside it, fed from the net that feeds the nearest other leaf buffer, so
+# that it stays at the leaves' level of the tree.
+set far_limit [ord::microns_to_dbu 400.0]
+set leaves {}
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && ![string match clkload* [[$iterm getInst] getName]]} {
+      lappend pins [[$iterm getMTerm] getName]
+    }
+  }
+  if {[lsort -unique $pins] eq "CLK" && [string match clknet_* [$net getName]]} {
+    lappend leaves [list $net [$driver getInst] {*}[cell_centre [$driver getInst]]]
+  }
+}
+set moved 0
+foreach entry $leaves {
+  lassign $entry net driver driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm getInst] eq $driver} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
+    set best ""
+    set best_distance ""
+    foreach other $leaves {
+      lassign $other other_net other_driver other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_net ne $net && ($best eq "" || $distance < $best_distance)} {
+        set best $other_driver
+        set best_distance $distance
+      }
+    }
+    set feed [[$best findITerm A] getNet]
+    set name far_clock_buffer_$moved
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set local [odb::dbNet_create $block ${name}_net]
+    $local setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $local
+    $iterm disconnect
+    $iterm connect $local
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    puts "clock sink [[$iterm getInst] getName] moved off [$net getName], fed from [$feed getName]"
+    incr moved
+  }
+}
+puts "far clock sinks moved: $moved"
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -21,8 +21,10 @@ estimate_parasitics -global_routing
 # Repair on global-route parasitics
 # The estimates of placement miss the detours of the real routes, so design
 # and timing are repaired again here before the detailed router runs. New
-# cells stay out of the register-file group.
-repair_design
+# cells stay out of the register-file group. Loads are repaired with a margin
+# of 10%, because sign-off's extraction read a program-buffer output at
+# 67 fF against its limit of 64 fF (route-6).
+repair_design -cap_margin 10
 global_route -start_incremental
 clamp_regfile_group $block $group
 detailed_placement
