@@ -12,7 +12,7 @@ load path, result visibility, fill arbitration and resets.
 Testbench runs are named by their ``+test=`` argument and flow runs by their
 name in ``runs/runs.csv``. Every testbench run named here passed on the RTL,
 which was then built with ``MAC_SLOTS = 3``, and passed again with two slots
-in the sign-off run ``signoff-2``. An entry marked (pending) has not
+in the sign-off run ``signoff-5r``. An entry marked (pending) has not
 been run yet.
 
 First round
@@ -114,8 +114,8 @@ First round
        per slot. The specification's goal of 6.0 MACs a cycle in the workload
        run cannot be met with two slots and stays open.
      - Trial synthesis ``synth-m2`` and ``synth-m3``. The sign-off size check
-       counts 29,948 logic cells with two slots. The workload run with two
-       slots gives 4.00 (``signoff-2``).
+       counts 29,970 logic cells with two slots. The workload run with two
+       slots gives 4.00 (``signoff-5r``).
    * - R9
      - At the estimate the core is 1,607 um wide, and the program buffer row
        with a 40 um gap needs 1,609 um.
@@ -127,7 +127,7 @@ First round
        at 54.1 % utilization. ``flow/check_floorplan.py`` passed on
        ``place-3`` and failed on a copy with ``dx1`` mirrored. The routed
        ``route-3`` reached 60.0 %, so the outline at RTL freeze is a core of
-       1,664 x 1,110 um, not yet routed.
+       1,664 x 1,110 um. ``route-8`` on it reached 56.8 % (``signoff-5r``).
    * - R10
      - A channel flop a few microns from an SRAM input misses hold by up to
        0.76 ns at the slow corner and 0.39 ns at the fast corner, on 578
@@ -139,8 +139,8 @@ First round
      - ``place-4``: SRAM input hold -0.692 ns slow and -0.288 ns fast before
        repair. ``cts-3``: 0.056 ns slow and 0.051 ns fast after 236 hold
        buffers, read path slack 0.407 ns slow. With extracted
-       parasitics (``signoff-2``) hold passes at the SRAM inputs at both corners,
-       and the worst setup path (-1.737 ns) is the line-queue select.
+       parasitics (``signoff-5r``, ``route-8``) hold passes everywhere, worst
+       +0.002 ns, and the read path is off the list of setup misses.
    * - R11
      - A 100 um bank channel with the kit's 40 um halo leaves a 20 um strip,
        which cannot hold the bank's 214 flops.
@@ -148,8 +148,8 @@ First round
      - The channel is 120 um with a 10 um halo on the pin faces, which leaves
        100 um of rows against about 64 um needed.
      - ``flow/check_floorplan.py`` checks halos and channel width, and passed
-       on ``place-3``. In ``place-4`` the channels are 27.1 % (bank X) and
-       25.3 % (bank Y) full.
+       on ``place-3`` and ``place-7``. In ``place-7`` the channels are 37.4 %
+       (bank X) and 23.8 % (bank Y) full.
 
 
 Second round
@@ -230,4 +230,4 @@ Second round
      - ``+test=resets``: ``rst_n`` at eight consecutive phases of the store
        loop with fill traffic, every row outside the program's and the
        traffic's reach read back unchanged. Recovery and removal of the
-       reset tree pass at sign-off (``signoff-2``).
+       reset tree pass at sign-off (``signoff-5r``).

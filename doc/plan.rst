@@ -604,7 +604,7 @@ figure (bench run ``workload``)     three slots   two slots
 ==================================  ============  ==================
 
 The three-slot figures are from the RTL with ``MAC_SLOTS = 3``, before the
-size was set. The two-slot figures are from the sign-off run ``signoff-2``,
+size was set. The two-slot figures are from the sign-off run ``signoff-5r``,
 which reaches the two-slot peak of four.
 
 
@@ -856,15 +856,20 @@ and repair the cells and macros come to about 950,000 um2, 55 % of that core.
 Placement ``place-4`` reached 54.1 %. The routed block ``route-3`` on this core came to 60.0 % (cells 649,341 um2
 and macros 384,315 um2 over 1,722,196 um2 in ``signoff-2``), so the outline
 set at RTL freeze (commit 6b59ba0) is a core of 1,664 x 1,110 um (1.50:1),
-which gives 56 % at that cell area. The outline never grows afterwards. No run has been routed
-on it yet.
+which gives 56 % at that cell area. The outline never grows afterwards. The
+routed block ``route-8`` on it came to 56.8 % (``signoff-5r``).
 
 Placement
 ---------
 
 Every macro faces the logic that uses it and sits flush with the core edge.
 The program buffer spans the north edge with its pins facing south, so the
-line capture flops sit under its pins and the aligner sits in the middle. The
+line queue and the fill-read flops sit under its pins and the aligner sits
+below them. The fill-read flops are placed in rows under the macros, each at
+the midpoint of its two source pins. The 512 line-queue flops are left to the
+placer, which keeps them in a band under ``pb0`` and the west half of ``pb1``.
+In rows of their own they spread over the whole 1,600 um row, and the queue's
+head select then missed the slow corner by 1.7 ns (``route-3``). The
 gap between ``pb0`` and ``pb1`` is a dead end against the north edge and
 carries no signals, so 15 um is enough. The row then needs 2 x 784.48 + 15 =
 1,584 um, which fits the 1,610 um core, and ``place-3`` and ``place-4`` place
@@ -912,7 +917,7 @@ are the block's supply pins. TopMetal2 is left to the chip. Static IR drop is
 analysed with feeds where an assumed chip TopMetal2 grid crosses the TopMetal1
 straps, and the limit of 2 % per rail is the block's share of the chip's
 budget. We assume a chip TopMetal2 grid of 200 um for each net, and
-``signoff-2`` measured 0.13 % (1.5 mV) at the workload's power of 26.3 mW.
+``signoff-5r`` measured 0.11 % (1.3 mV) at the workload's power of 26.3 mW.
 
 
 Clocking plan
@@ -968,10 +973,11 @@ The slow corner binds setup with 5 % OCV and 0.22 ns uncertainty, and hold is
 met at the fast corner too. Long paths are fixed in the RTL during the trial
 synthesis, until placed timing at the slow corner with scan flops, clock
 gates, OCV and uncertainty is within about 5 % of the period (0.37 ns).
-``place-4`` misses that by 0.15 ns, and ``cts-3`` is within it. After routing and
-extraction ``signoff-2`` measured -1.737 ns of setup slack at the slow corner
-and -0.012 ns of hold at the fast corner, with the line-queue flops pinned
-under the program buffer as the main cause (``runs/signoff-1.rst``).
+``place-4`` missed that by 0.15 ns. Once the line-queue release was taken
+off the bundle mux, ``place-7`` came within it at -0.192 ns. After routing
+and extraction ``signoff-5r`` measured -0.308 ns of setup slack at the slow
+corner on 12 endpoints, all write-back paths into the register file, and hold
+met everywhere (``runs/route-8.rst``).
 
 
 Model and assembler

@@ -61,7 +61,7 @@ setup WNS, fast (ns)               +2.597           +2.627      +2.627
 SRAM read path slack, slow (ns)    0.118            0.151       0.151
 SRAM inputs failing hold, slow     362              389         389
 legalization, delta HPWL           5%               5%          3%
-bank X / Y channel density (%)     23.1 / 22.5      25.5 / 28.3 25.5 / 28.3
+bank X / Y channel density (%)     23.1 / 22.5      25.5/28.3   25.5/28.3
 register-file fence density (%)    51.5             51.3        54.3
 utilization (%)                    51.7             51.7        51.7
 congested gcells (all, fence)      0, 0             0, 0        0, 0

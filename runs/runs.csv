@@ -31,3 +31,9 @@ place-6b,uncommitted,placement,-1.108,-4.035,-0.666,0,,
 place-6,uncommitted,placement,0.064,0.000,-0.666,0,,
 place-7,cfa1678,placement,-0.192,-0.192,-0.685,0,,
 route-5,cfa1678,clock tree (stopped at global route),-0.62,-33.49,0.05,,,
+route-6,cfa1678,GDS,-0.386,-3.133,0.006,0,0,
+signoff-3,cfa1678,sign-off of route-6 (FAIL: slack clocks electrical goals record),-0.377,-3.008,0.030,0,0,1849414
+route-7,4f0c273,GDS (separate checkout),-0.628,-1.946,-0.007,0,0,
+signoff-4,4f0c273,sign-off of route-7 (FAIL: slack clocks electrical goals record),-0.650,-1.946,0.025,0,0,1849414
+route-8,f196fe4,GDS,-0.331,-0.748,-0.112,0,0,
+signoff-5r,f196fe4,sign-off of route-8 with --record (OPEN: slack clocks electrical goals),-0.308,-0.646,0.002,0,0,1849414

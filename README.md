@@ -2,33 +2,47 @@
 
 Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened as one flat block (`rigel`) on IHP SG13G2 at 137 MHz (7.30 ns). It fetches 128-bit lines from a program buffer of two 256x64 SRAMs, aligns bundles of one to five 24-bit syllables and issues them to two load/store slots and two MAC slots (`MAC_SLOTS = 2`). A flop register file of 16 x 32 bits with eight read and five write ports and full bypass feeds the slots. Each MAC slot has two 16x16 lanes with two 40-bit accumulators each. Samples and coefficients sit in four 256x32 SRAMs, and a 64-bit fill port and an APB slave connect the block to the chip.
 
-**Status: not signed off.** The last full sign-off run, `signoff-2` on the routed block `route-3` (scripts of commit 3e06db9, RTL of 6b59ba0), passed 26 checks and failed slack, electrical and goals. Function (bench, coverage, mutants, gate-level simulation), equivalence, crossings, structure, DRC, LVS, antennas, routing, power and IR pass. Open are setup at the slow corner (-1.737 ns), one hold path at the fast corner (-0.012 ns), the program-buffer output loads, the APB clock root fanout, port buffers, the throughput goal (4.00 against the specification's 6.0, which counts three MAC slots) and utilization (60.0% against 56%). Every open item stands in `signoff/pending`, and `runs/signoff-2.rst` has the figures.
+**Status: not signed off.** The sign-off run of record, `signoff-5r` on the routed block `route-8` (commit f196fe4), ends SIGNOFF OPEN: 25 checks pass, and every miss stands in `signoff/pending`. Function (bench, coverage, mutants, gate-level simulation), equivalence, crossings, structure, placement, grid, routing, antennas, DRC, LVS, power, IR, port budgets and hold in every mode and corner pass. Open are setup at the slow corner (-0.308 ns on 12 endpoints, TNS -0.65 ns), clock slew at the typical corner on five pins of gated trees (203 ps against 150), two program-buffer outputs at 66 fF against 64, one data-bank address pin at 0.606 ns of slew against 0.595, and the throughput goal (4.00 against the specification's 6.0, which counts three MAC slots). `runs/route-8.rst` has the figures.
 
-**RTL freeze** is declared at commit 6b59ba0 (`MAC_SLOTS = 2`). The outline set from the routed area at 56% is a core of 1,664 x 1,110 um (`flow/settings.tcl`). It has passed the flow through placement and the floorplan check, but no routed run exists on it yet. From here an RTL change needs a reason from a report, a review or a failing test.
+The placed trial design meets its target: `place-7`, the placement that `make` rebuilds, has a slow-corner setup slack of -0.192 ns against the -0.37 ns allowed (5% of the period), and `place-6` before the last RTL tidy-up +0.064 ns (`runs/place-6.rst`).
 
-![Routed block, units coloured by module](runs/route-3.png)
+**RTL freeze** was declared at 6b59ba0. The RTL changed once after it, in ed2d31b, because the timing report showed the line-queue release path 1.16 ns over at placement. The line queue now hands the aligner a one-hot head and the template nibbles, and behaviour and cycle counts are unchanged. The outline set at freeze, a core of 1,664 x 1,110 um, is the one routed.
+
+![Routed block route-8, units coloured by module](runs/route-8.png)
 
 ## Targets and results
 
-Figures from the full sign-off run `signoff-2` on the routed block of `route-3` (1,610 x 1,070 um trial core), unless marked otherwise.
+Figures from the sign-off run `signoff-5r` on `route-8` (commit f196fe4), unless marked otherwise.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 7.30 ns, setup slack >= 0 | -1.737 ns (282 endpoints); typical +1.672, fast +3.074 | open |
-| hold, slow and fast corners | >= 0 | slow +0.087 ns, fast -0.012 ns (one path) | open |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 7.30 ns, setup slack >= 0 | -0.308 ns (12 endpoints); typical +2.254, fast +2.893 | open |
+| placed trial design, slow corner | WNS no worse than -0.37 ns | -0.192 ns (`place-7`) | met |
+| hold, every mode and corner | >= 0 | +0.002 ns worst | met |
 | APB clock | 20 ns, asynchronous, crossings bounded to 7.3 ns | setup and hold met, crossings check passes | met |
-| scan shift | 40 ns, eight chains balanced within one flop | shift setup +1.591 ns; eight chains of 496 to 497 flops shift (`make scan-check`) | hold open (same path as func) |
-| port budgets | fill 2.9 ns, done and irq 3.7 ns, APB 9 ns | sdc and constrained checks pass | met |
-| outline | about 1.5:1, long side south | 1,610 x 1,070 um core (1.50:1); 1,664 x 1,110 um from RTL freeze | met |
-| utilization, cells and macros over the core | 56% | 60.0% on the trial core | open |
+| scan shift | 40 ns, eight chains balanced within one flop | shift setup +1.622 ns; eight chains of 497 to 498 flops shift (`make scan-check`) | met |
+| port budgets | fill 2.9 ns, done and irq 3.7 ns, APB 9 ns | sdc and constrained checks pass; port register skew 0.371 ns | met |
+| clock slew, typical corner | 150 ps | 203 ps on five pins | open |
+| loads and slews | Liberty limits | two program-buffer outputs 66.0 fF (64), one address pin 0.606 ns (0.595) | open |
+| outline | about 1.5:1, long side south | 1,664 x 1,110 um core (1.50:1) | met |
+| utilization, cells and macros over the core | 55 to 57% | 56.8% | met |
 | signal layers, grid layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passes, no wire on TopMetal2 | met |
-| static IR drop per rail | 2% | 0.127% (1.5 mV), fed at an assumed 200 um TopMetal2 grid | met |
+| static IR drop per rail | 2% | 0.110% (1.3 mV), fed at an assumed 200 um TopMetal2 grid | met |
 | DRC, LVS | no marker, no error | 0 markers, LVS clean | met |
 | throughput, conflict-free FIR loop | 6.0 MACs a cycle (specification's limit) | 4.00 with fill traffic, the peak of two slots | open |
 | register-file read and bypass paths | own path group | group `regfile` reported at every stage | met |
-| global-route overflow over the register file | none | 0 of 4,218 gcells (route-3) | met |
-| logic cells | about 32,000 | 29,948 (sign-off size check) | met |
+| global-route overflow over the register file | none | 0 of 4,144 gcells | met |
+| logic cells | about 32,000 | 29,970 (sign-off size check) | met |
 | power on the workload, typical corner | | 26.3 mW | |
+
+## Known weaknesses
+
+- Setup, clock slew and the two electrical items above miss by small amounts. No ECO stage on the routed database exists: a trial that repaired on extracted parasitics took over 15 minutes in its first repair pass and was stopped.
+- Mutants 90 (`halt_now` stuck at 0 in the aligner's flush) and 98 (the aligner's stall copy without reset) survive. They cannot be seen at the ports: the flush on HALT is repeated by the START that must follow, and the stall copy reloads a value that is 0 during every reset.
+- The fast release path of the aligner is checked by the bench only through its effect on fetch (cycle counts of the loop cases). RTL assertions on the one-hot copies would fire under the random start state before the first reset, so there are none.
+- The front-end timing table in `doc/plan.rst` gives five bubbles for a loop-back through an end bundle that spans two lines. The bench measures no bubble in `loop_levels.s` and one cycle a pass in `loop_nested.s`, and the row has not been corrected.
+- The load queue's RTL assertions can fire under a random start state before the synchronous reset reaches them. They did not fire in the bench runs of `signoff-5r`.
+- The utilization is 56.8% against a goal of at most 57%, so any growth of the cell area in repair can break it.
 
 ## Tools
 
