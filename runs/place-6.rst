@@ -85,4 +85,5 @@ ABC a different netlist. ``make gds`` on commit cfa1678 placed it again as
 path +0.162 ns, 415 SRAM inputs failing hold before the tree, bank channels
 37.4 % (X) and 23.8 % (Y), fence 53.5 %, utilization 51.6 %, no congested
 gcell. That also meets the placed target. The routed runs start from
-``place-7``.
+``place-7``, whose picture is ``runs/place-7.png``. The CI checkout placed it
+again with the same figures.
