@@ -59,3 +59,32 @@ Our own checks passed on the final netlist of this run::
 
 The picture is ``runs/route-8.png`` and the global-route usage map
 ``runs/route-8-congestion.png``.
+
+Third attempt
+-------------
+
+``route-9`` ran from the same placement in a separate checkout, with two
+more changes on top of f196fe4: the far-sink rule also covered the gated
+trees at 250 um (23 sinks got their own buffer), and repair at global route
+kept margins of 20% on load and slew. It was judged by a partial sign-off run
+(``signoff-6``, stopped before drc) and came out worse, so the scripts stay at
+f196fe4:
+
+=========================================  ==================  ==================
+figure                                     signoff-5r          signoff-6
+                                           (route-8)           (route-9)
+=========================================  ==================  ==================
+setup slack, func, slow corner             -0.308 ns (12)      -0.844 ns (71)
+hold slack, fast corner                    +0.002 ns           -0.009 ns (5)
+clock slew, typical corner                 203 ps (five pins)  218 ps (one pin)
+program-buffer output load, slow corner    66.0 fF (two pins)  68.6 fF (two pins)
+data-bank input slew, slow corner          0.606 ns (one pin)  within the limit
+=========================================  ==================  ==================
+
+The margins at global route do not reach the program-buffer outputs. Their
+load estimate stays under the margin while sign-off's extraction reads 3% to
+7% over the limit, so these nets need buffering on extracted parasitics,
+which an ECO stage would do. Setup after routing moved by several tenths of
+a nanosecond between runs from the same placement (-0.377, -0.650, -0.308
+and -0.844 ns for route-6 to route-9), so one run says little about a single
+change to the tree stage.

@@ -37,3 +37,5 @@ route-7,4f0c273,GDS (separate checkout),-0.628,-1.946,-0.007,0,0,
 signoff-4,4f0c273,sign-off of route-7 (FAIL: slack clocks electrical goals record),-0.650,-1.946,0.025,0,0,1849414
 route-8,f196fe4,GDS,-0.331,-0.748,-0.112,0,0,
 signoff-5r,f196fe4,sign-off of route-8 with --record (OPEN: slack clocks electrical goals),-0.308,-0.646,0.002,0,0,1849414
+route-9,uncommitted,GDS (separate checkout),-0.822,-10.760,0.023,0,,
+signoff-6,uncommitted,partial sign-off of route-9 (stopped before drc),-0.844,-10.76,-0.009,,,

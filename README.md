@@ -37,7 +37,7 @@ Figures from the sign-off run `signoff-5r` on `route-8` (commit f196fe4), unless
 
 ## Known weaknesses
 
-- Setup, clock slew and the two electrical items above miss by small amounts. No ECO stage on the routed database exists: a trial that repaired on extracted parasitics took over 15 minutes in its first repair pass and was stopped.
+- Setup, clock slew and the two electrical items above miss by small amounts, after three routed attempts each (route-6, route-8, route-9 in `runs/route-6.rst` and `runs/route-8.rst`). route-8 is the best. Repair margins at global route do not reach the program-buffer outputs, whose extracted load is 3% to 7% over the limit, and setup after routing moved by several tenths of a nanosecond between runs from one placement. These items need an ECO on extracted parasitics, and no ECO stage exists: a trial that repaired on extracted parasitics took over 15 minutes in its first repair pass and was stopped.
 - Mutants 90 (`halt_now` stuck at 0 in the aligner's flush) and 98 (the aligner's stall copy without reset) survive. They cannot be seen at the ports: the flush on HALT is repeated by the START that must follow, and the stall copy reloads a value that is 0 during every reset.
 - The fast release path of the aligner is checked by the bench only through its effect on fetch (cycle counts of the loop cases). RTL assertions on the one-hot copies would fire under the random start state before the first reset, so there are none.
 - The front-end timing table in `doc/plan.rst` gives five bubbles for a loop-back through an end bundle that spans two lines. The bench measures no bubble in `loop_levels.s` and one cycle a pass in `loop_nested.s`, and the row has not been corrected.
