@@ -91,20 +91,26 @@ $(RIGEL_BUILD)/5_route.odb: $(RIGEL_STAMPS)/5_route | $(RIGEL_BUILD)/4_cts.odb
 	$(call run_stage,$(RIGEL_BUILD)/4_cts.odb,$@,flow/scripts/route.tcl,5_route)
 	python3 flow/congestion_map.py $(RIGEL_REPORTS)/5_route_gcells.txt $(RIGEL_REPORTS)/5_route_congestion.png
 
-# ECO in three rounds of two sessions each, because extraction rewrites the
+# ECO in five rounds of two sessions each, because extraction rewrites the
 # wiring that the detailed router reads. The first round takes out rebuffer
 # runs. The nets that the runs left behind have no extracted parasitics until
 # they are routed, and repaired cells are timed on estimates, so each later
 # round extracts the routed result of the one before and repairs again. In
 # int2 two rounds ended at -0.18 ns where the second round's estimate read
-# +0.07 ns.
+# +0.07 ns. In int6 three rounds each began near -0.8 ns on the extraction,
+# while the total fell from -25.9 to -8.7 ns, so two more rounds follow. A
+# round whose input meets every target on its extraction leaves it as it is.
 $(RIGEL_BUILD)/5_eco.odb: $(RIGEL_STAMPS)/5_eco | $(RIGEL_BUILD)/5_route.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_route.odb,$(RIGEL_BUILD)/5_eco1_prepared.odb,flow/scripts/eco_prepare.tcl,5_eco1_prepare,ECO_ROUND=1)
 	$(call run_stage,$(RIGEL_BUILD)/5_eco1_prepared.odb,$(RIGEL_BUILD)/5_eco1.odb,flow/scripts/eco.tcl,5_eco1,ECO_ROUND=1)
 	$(call run_stage,$(RIGEL_BUILD)/5_eco1.odb,$(RIGEL_BUILD)/5_eco2_prepared.odb,flow/scripts/eco_prepare.tcl,5_eco2_prepare,ECO_ROUND=2)
 	$(call run_stage,$(RIGEL_BUILD)/5_eco2_prepared.odb,$(RIGEL_BUILD)/5_eco2.odb,flow/scripts/eco.tcl,5_eco2,ECO_ROUND=2)
 	$(call run_stage,$(RIGEL_BUILD)/5_eco2.odb,$(RIGEL_BUILD)/5_eco3_prepared.odb,flow/scripts/eco_prepare.tcl,5_eco3_prepare,ECO_ROUND=3)
-	$(call run_stage,$(RIGEL_BUILD)/5_eco3_prepared.odb,$@,flow/scripts/eco.tcl,5_eco3,ECO_ROUND=3)
+	$(call run_stage,$(RIGEL_BUILD)/5_eco3_prepared.odb,$(RIGEL_BUILD)/5_eco3.odb,flow/scripts/eco.tcl,5_eco3,ECO_ROUND=3)
+	$(call run_stage,$(RIGEL_BUILD)/5_eco3.odb,$(RIGEL_BUILD)/5_eco4_prepared.odb,flow/scripts/eco_prepare.tcl,5_eco4_prepare,ECO_ROUND=4)
+	$(call run_stage,$(RIGEL_BUILD)/5_eco4_prepared.odb,$(RIGEL_BUILD)/5_eco4.odb,flow/scripts/eco.tcl,5_eco4,ECO_ROUND=4)
+	$(call run_stage,$(RIGEL_BUILD)/5_eco4.odb,$(RIGEL_BUILD)/5_eco5_prepared.odb,flow/scripts/eco_prepare.tcl,5_eco5_prepare,ECO_ROUND=5)
+	$(call run_stage,$(RIGEL_BUILD)/5_eco5_prepared.odb,$@,flow/scripts/eco.tcl,5_eco5,ECO_ROUND=5)
 
 $(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/5_eco.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$@,flow/scripts/final.tcl,6_final)

@@ -53,6 +53,13 @@ set clock_balance_window 0.10
 set clock_balance_rounds 3
 set clock_pad_buffer sg13g2_buf_2
 set clock_pad_step 0.10
+# Tap buffers of lifted branches (the stronger one beyond the far distance
+# in um), and the cells that the tree builder's delay buffers take: {cell,
+# most loads, widest span in um}, first fit
+set clock_tap_buffer sg13g2_buf_4
+set clock_far_tap_buffer sg13g2_buf_8
+set clock_far_tap 300.0
+set delay_buffer_rules {{sg13g2_buf_2 2 100.0} {sg13g2_buf_4 4 200.0} {sg13g2_buf_8 8 400.0}}
 
 # Routing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

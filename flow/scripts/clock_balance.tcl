@@ -17,6 +17,8 @@ namespace eval clock_balance {
   variable pad_master
   variable pad_count 0
   variable tap_master
+  variable tap_far_master
+  variable tap_far
   variable tap_delay 0.15
   variable tap_count 0
   variable tap_reach 300.0
@@ -139,6 +141,8 @@ proc clock_balance::lift {branch shift} {
   variable parent
   variable block
   variable tap_master
+  variable tap_far_master
+  variable tap_far
   variable tap_delay
   variable tap_count
   variable tap_reach
@@ -164,7 +168,12 @@ proc clock_balance::lift {branch shift} {
     if {$time ne "" && $here - $time - $tap_delay >= $shift && $loads < 8} {
       set name clock_tap_$tap_count
       incr tap_count
-      set buffer [odb::dbInst_create $block $tap_master $name]
+      # The tap's wire runs from beside that driver to the branch. A long
+      # one gets the stronger cell, for the edge at the branch.
+      lassign [$branch getAvgXY] found branch_x branch_y
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set reach [ord::dbu_to_microns [expr {abs($branch_x - $driver_x) + abs($branch_y - $driver_y)}]]
+      set buffer [odb::dbInst_create $block [expr {$reach > $tap_far ? $tap_far_master : $tap_master}] $name]
       set tap [odb::dbNet_create $block ${name}_net]
       $tap setSigType CLOCK
       [$buffer findITerm A] connect $above
@@ -175,6 +184,7 @@ proc clock_balance::lift {branch shift} {
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
       $buffer setSourceType TIMING
+      join_fence $buffer [$driver getInst]
       return [expr {$here - $time}]
     }
     set current $above
@@ -207,18 +217,25 @@ proc clock_balance::lift {branch shift} {
   return 0.0
 }
 
-# A chain of count buffers in front of a branch, beside it. A branch in the
-# register file's fence gets its chain beside the driver of its net
-# instead, since legalization would push the chain out of the fence.
+# A new clock buffer beside a cell in the register file's fence joins the
+# fence's group, since legalization would otherwise push it out of the fence
+# and stretch its wires. In cts-15 a pad chain put beside its driver in the
+# fence and pushed out drove 264 um, and the entry's registers ended 0.2 ns
+# later than balanced.
+proc clock_balance::join_fence {buffer beside} {
+  set group [$beside getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+}
+
+# A chain of count buffers in front of a branch, beside it
 proc clock_balance::pad {branch count} {
   variable block
   variable pad_master
   variable pad_count
   set feed [$branch getNet]
   lassign [$branch getAvgXY] found x y
-  if {[[$branch getInst] getGroup] ne "NULL"} {
-    lassign [[$feed getFirstOutput] getAvgXY] found x y
-  }
   for {set index 0} {$index < $count} {incr index} {
     set name clock_pad_$pad_count
     incr pad_count
@@ -230,6 +247,7 @@ proc clock_balance::pad {branch count} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $buffer setSourceType TIMING
+    join_fence $buffer [$branch getInst]
     set feed $net
   }
   $branch disconnect
@@ -296,4 +314,52 @@ proc clock_balance::round {target window step lift} {
     }
   }
   return [list $lifted $padded $pads]
+}
+
+# Buffers of the clk tree whose output drives nothing, removed until none is
+# left
+proc clock_balance::remove_idle {} {
+  variable block
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach net [walk] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+      set inst [$driver getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# The tree builder's delay buffers, each sized to the first rule {cell, most
+# loads, widest span in um} that its net meets. Returns the count of each
+# cell.
+proc clock_balance::resize_delay_buffers {block rules} {
+  set sizes {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set box [$net getTermBBox]
+    set span [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]
+    foreach rule $rules {
+      lassign $rule master most reach
+      if {$loads <= $most && $span <= $reach} {
+        if {[[$inst getMaster] getName] ne $master} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        dict incr sizes $master
+        break
+      }
+    }
+  }
+  return $sizes
 }

@@ -103,6 +103,35 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list [list $cts_buffer sg13g2_
   -sink_clustering_max_diameter 60 -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets -apply_ndr none
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# The tree builder's delay buffers
+# The tree builder evens out the gated trees and the free leaves with chains
+# of delay buffers of the root's cell, sg13g2_buf_16, on the ungated side,
+# where they toggle every cycle. In int5 its 85 delay buffers took 2.4 mW of
+# the 11.3 mW of clock power. A stage of such a chain drives a few pins close
+# by, where a small buffer gives about the same delay (0.10 to 0.12 ns at the
+# slow corner for a buf_16 into a buf_16 and a buf_2 into a gate in int5) for
+# a fraction of the power. Each delay buffer with few loads close by takes
+# the smallest cell of the rules in the settings. The balancing after it
+# measures the tree as it is.
+puts "tree builder's delay buffers resized: [clock_balance::resize_delay_buffers $block $delay_buffer_rules]"
+
+# The tree builder's leaf buffers
+# Its last level below each gate (the buffers named *__f_*) takes the root's
+# cell, sg13g2_buf_16, though each drives at most eight register clock pins
+# close by. The 578 of them in cts-19 took 2.4 mW. They take the tree's own
+# cell, whose edge at eight pins within the cluster's 60 um stays sharp.
+set leaf_resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*__f_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] - 1 > $cts_cluster_size} continue
+  $inst swapMaster [[ord::get_db] findMaster $cts_buffer]
+  incr leaf_resized
+}
+puts "tree builder's leaf buffers resized: $leaf_resized"
+
 # Gated sinks to their nearest leaf
 # The tree builder clusters sinks only on nets of over 200 sinks. A gated
 # net is split by area alone, each leaf takes an even share of the sinks,
@@ -384,17 +413,24 @@ clamp_regfile_group $block $group
 detailed_placement
 
 # Balance across the gates
-source [file join [file dirname [info script]] clock_balance.tcl]
 set clock_balance::block $block
 set clock_balance::pad_master [[ord::get_db] findMaster $clock_pad_buffer]
-set clock_balance::tap_master [[ord::get_db] findMaster $cts_buffer]
+set clock_balance::tap_master [[ord::get_db] findMaster $clock_tap_buffer]
+set clock_balance::tap_far_master [[ord::get_db] findMaster $clock_far_tap_buffer]
+set clock_balance::tap_far $clock_far_tap
 set gates_before [clock_balance::register_gates]
 lassign [clock_balance::summary [clock_balance::measure]] count earliest median latest
 set clock_target [expr {$median + $clock_target_offset}]
 puts [format "clk register arrival before balancing: %.3f to %.3f ns, median %.3f, target %.3f" \
   $earliest $latest $median $clock_target]
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  # Taps hung on a delay buffer's net in an earlier round add to its loads
+  # (cts-20 had sg13g2_buf_2 delay buffers driving eight taps, 0.24 ns a
+  # stage), so the delay buffers are sized again for the loads they have
+  clock_balance::resize_delay_buffers $block $delay_buffer_rules
   lassign [clock_balance::round $clock_target $clock_balance_window $clock_pad_step [expr {$round < $clock_balance_rounds}]] lifted padded pads
+  # Each round is judged on legal positions
+  detailed_placement
   lassign [clock_balance::summary [clock_balance::measure]] count earliest median latest
   puts [format "balance round %d: %d branches lifted, %d padded with %d buffers, arrivals %.3f to %.3f ns" \
     $round $lifted $padded $pads $earliest $latest]
@@ -410,6 +446,11 @@ dict for {name gate} [clock_balance::register_gates] {
 if {[llength $moved_registers] > 0} {
   error "balancing moved [llength $moved_registers] registers to another gate: [lrange $moved_registers 0 9]"
 }
+
+# Clock buffers whose loads a lift took away drive nothing and toggle every
+# cycle (nine delay buffers of int5). They come out, and so does any buffer
+# left without loads by that.
+puts "idle clock buffers removed: [clock_balance::remove_idle]"
 detailed_placement
 
 # Each SRAM clock gets a buffer of its own beside A_CLK, fed from the tree

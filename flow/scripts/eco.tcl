@@ -55,6 +55,26 @@ set before [net_signatures $block]
 estimate_parasitics -placement
 read_corner_spefs [file rootname $::env(STAGE_INPUT)].spef $prefix
 eco_report start $reports/5_eco${eco_round}_start.txt
+
+# From the second round on, a routed result that meets every target on its
+# extraction stands as it is, and the round only puts the fill back
+proc eco_met {} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+      return 0
+    }
+  }
+  expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}
+}
+if {$eco_round > 1 && [eco_met]} {
+  puts "eco: round [expr {$eco_round - 1}] meets every target on its extraction and stands"
+  filler_placement $fill_cells
+  global_connect
+  write_db $::env(STAGE_OUTPUT)
+  stage_time done
+  exit
+}
 repair_design -cap_margin $eco_load_margin -slew_margin $eco_load_margin
 stage_time "repair_design"
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_max_passes
