@@ -1151,17 +1151,35 @@ Balancing across the gates
    registers arrive more than 0.05 ns late on average, or a leaf whose latest
    register arrives more than 0.10 ns late, is lifted. Its input moves to the
    latest net on its own path to the root that is early enough and has room
-   under the fanout limit, through an sg13g2_buf_8 beside that net's driver,
-   so that the net's other loads keep their timing. A leaf never moves above
+   under the fanout limit, through a tap buffer beside that net's driver,
+   so that the net's other loads keep their timing. The tap is an
+   sg13g2_buf_4, or an sg13g2_buf_8 where its wire runs over 300 um. A leaf never moves above
    its own gate. Where every net above is full, a tap of another branch
    within 300 um under the same gate serves. After balancing, the stage
    stops if any register is no longer under the gate it had before
    (``int5`` moved 20 registers of one load slot to another gate's tap
    before this rule). Early branches get a chain of sg13g2_buf_2 at their
-   input, one for each 0.10 ns short of the target, gates first. A chain in
-   front of a register-file cell stands beside its driver, because
-   legalization would push it out of the fence. Three rounds run, the first
-   two with lifts.
+   input, one for each 0.10 ns short of the target, gates first. A tap or
+   chain beside a cell in the register file's fence joins the fence's group,
+   because legalization would otherwise push it out of the fence and stretch
+   its wire (``cts-15``). Three rounds run, the first two with lifts, and
+   each round is legalized before the next measures. Buffers that a lift
+   left without loads are removed at the end.
+
+Clock power
+   The tree builder evens out the gated trees against the free leaves with
+   chains of delay buffers of the root's cell, sg13g2_buf_16, on the
+   ungated side, where they toggle every cycle, and gives the last level of
+   every gated tree the same cell. In ``int5`` the 85 delay buffers alone
+   took 2.4 mW of the 11.3 mW of clock power. Right after the tree builder,
+   each delay buffer takes the smallest cell whose rule its net meets
+   (sg13g2_buf_2 for at most two loads within 100 um, buf_4 for four within
+   200 um, buf_8 for eight within 400 um), again at the start of every
+   balancing round, since taps add loads to them. The last-level buffers,
+   at most eight register clock pins each within the 60 um cluster, take
+   sg13g2_buf_8. At the tree stage this took the estimated clock power from
+   11.39 to 8.85 mW, against 10.28 mW for release 1.0's tree
+   (``runs/cts-15.rst``).
 
 Register-file clock buffers join the fence before balancing
    The leaf buffers of the register-file trees drive register-file flops
@@ -1207,15 +1225,25 @@ the nets. Repair at global route also keeps a 10 % load margin, since
 extraction.
 
 After detailed routing, the ECO stage repairs the routed block on sign-off's
-own extraction. It runs as two sessions:
+own extraction, in up to five rounds of two sessions each:
 
-#. The first takes out the fill and every run of five or more rebuffer
-   cells, drops the wiring of the nets that changed, and extracts once.
+#. The first takes out the fill (and, in the first round, every run of five
+   or more rebuffer cells), drops the wiring of the nets that changed, and
+   extracts once.
 #. The second reads that extraction for each corner and repairs slew and
-   load with a 5 % margin, setup with 0.05 ns and hold with 0.03 ns, at most
+   load with a 20 % margin, setup with 0.1 ns and hold with 0.03 ns, at most
    five passes each. Only new and resized cells move in legalization, and
    only the nets whose pins changed or moved are routed again, followed by
    the fill and the antenna rounds.
+
+Each round after the first repairs what the routed result of the one before
+misses on its extraction, since the cells that a round repairs are timed on
+placement estimates until they are routed. From the second round on, a
+round whose input meets every target (setup and hold at both corners, no
+slew or load miss) leaves it as it is and only puts the fill back. In
+``int6`` each of three rounds began near -0.8 ns while the total fell from
+-25.9 to -8.7 ns, and the third ended at +0.081 ns; two more rounds were
+added for such cases.
 
 The margins are small because the parasitics are sign-off's. The ECO is a
 stage of its own for three reasons. Repair on estimated parasitics cannot

@@ -61,4 +61,13 @@ cts-12,d2e9466,clock tree (SRAM taps from strong buffers),-0.07,,-0.09,0.08,,,
 int4,d2e9466,clock tree (stopped in routing for cts-13),-0.07,,-0.09,0.08,,,
 cts-13,5d2825b,clock tree (register-file clock buffers in the fence before balancing),-0.25,,-0.60,0.06,,,
 int5,5d2825b,GDS with a three-round ECO; make signoff SIGNOFF FAIL (equiv rtl gatesim slack rebuilt),-0.512,-0.511,-7.168,0.035,0,,647723
-cts-14,uncommitted,clock tree (taps shared under the same gate only; gate check),,,,,,,
+cts-14,cae8ab9,clock tree (taps shared under the same gate only; gate check),-0.25,,-0.60,0.06,,,
+int6,5d5e1b4,GDS with a three-round ECO; make signoff SIGNOFF FAIL (rebuilt record only),0.081,0.081,0.000,0.039,0,0,650510
+cts-15,uncommitted,clock tree (delay buffers resized; buf_4 taps; idle buffers removed),-0.04,,-0.04,0.08,,,
+cts-16,uncommitted,clock tree (lift reach 400 um; target 0.10 ns above the median),-0.07,,-0.07,0.07,,,
+cts-17,uncommitted,clock tree (lift reach 400 um; no buf_2 delay buffers),-0.35,,-1.77,0.08,,,
+cts-18,uncommitted,clock tree (lift reach 400 um),-0.03,,-0.05,0.08,,,
+cts-19,uncommitted,clock tree (far taps buf_8; new clock buffers in the fence group; legal positions each round),-0.09,,-0.15,0.08,,,
+cts-20,uncommitted,clock tree (gated trees' last level buf_8),-0.17,,-0.42,0.08,,,
+cts-21,10b006b,clock tree (delay buffers sized again each round),-0.04,,-0.04,0.08,,,
+cts-22,uncommitted,clock tree (four rounds; late branches shed pads),-0.05,,-0.05,0.08,,,
