@@ -154,12 +154,12 @@ workload at the typical corner.
 =========================================  ====================  ==========================
 figure                                     value                 run
 =========================================  ====================  ==========================
-static IR drop, ``VDD``                    1.16 mV (0.10 %)      full sign-off of ``int3``
-static IR drop, ``VSS``                    1.32 mV (0.11 %)      full sign-off of ``int3``
-power on the workload, typical corner      26.6 mW               ``signoff-9``
-of which clock tree                        10.1 mW               ``signoff-9``
-of which SRAMs                             5.76 mW               ``signoff-9``
-leakage                                    0.011 mW              ``signoff-9``
+static IR drop, ``VDD``                    2.18 mV (0.18 %)      full sign-off of ``int7``
+static IR drop, ``VSS``                    1.84 mV (0.15 %)      full sign-off of ``int7``
+power on the workload, typical corner      24.8 mW               full sign-off of ``int7``
+of which clock tree                        8.54 mW               full sign-off of ``int7``
+of which SRAMs                             5.76 mW               full sign-off of ``int7``
+leakage                                    0.010 mW              full sign-off of ``int7``
 =========================================  ====================  ==========================
 
 
@@ -172,28 +172,31 @@ chip balances its tree to the block's ``clk`` pin with the insertion delay
 below. The port budgets count from the mean arrival at the registers, so the
 mean is the figure to balance against.
 
-The figures come from ``make clock-report`` on ``int3``, with parasitics
-extracted as in sign-off and ``func`` constraints. Each arrival is taken
-midway between the early and late arrival, which removes the 5 % OCV derate.
-The skew is the latest minus the earliest register of the clock.
+The figures come from ``make clock-report`` on ``int7`` (commit 10b006b,
+the tree of release 1.1), with parasitics extracted as in sign-off and
+``func`` constraints. Each arrival is taken midway between the early and late
+arrival, which removes the 5 % OCV derate. The skew is the latest minus the
+earliest register of the clock.
 
 ===========  ========  =========  =========  =========  =========
 clock        corner    earliest   mean       latest     skew
 ===========  ========  =========  =========  =========  =========
-``clk``      slow      1.434 ns   2.513 ns   3.684 ns   2.249 ns
-``clk``      typical   0.912 ns   1.575 ns   2.295 ns   1.383 ns
-``clk``      fast      0.618 ns   1.049 ns   1.511 ns   0.894 ns
-``pclk``     slow      0.686 ns   0.693 ns   0.696 ns   0.010 ns
-``pclk``     typical   0.426 ns   0.433 ns   0.435 ns   0.008 ns
+``clk``      slow      2.234 ns   2.473 ns   2.834 ns   0.600 ns
+``clk``      typical   1.375 ns   1.540 ns   1.765 ns   0.390 ns
+``clk``      fast      0.903 ns   1.015 ns   1.158 ns   0.255 ns
+``pclk``     slow      0.687 ns   0.692 ns   0.696 ns   0.009 ns
+``pclk``     typical   0.427 ns   0.432 ns   0.435 ns   0.008 ns
 ``pclk``     fast      0.279 ns   0.285 ns   0.287 ns   0.007 ns
 ===========  ========  =========  =========  =========  =========
 
-The means at the slow corner agree with sign-off's own (2.513 ns and 0.693 ns
-in the full sign-off of ``int3``). The spread of ``clk`` comes from the gated
-trees, whose registers lie one clock gate and a few buffers deeper, and from
-the enable flops of three SRAM wrappers, which are clocked early (1.43 to
-1.59 ns at the slow corner). It is closed inside the block and needs nothing
-from the chip.
+The mean ``clk`` insertion delay to balance against is 2.473 ns at the slow
+corner, 1.540 ns at the typical and 1.015 ns at the fast one; sign-off reads
+the same slow-corner mean (2.475 ns). Release 1.0 had 2.513, 1.575 and
+1.049 ns, with skews of 2.249, 1.383 and 0.894 ns. Release 1.1 balances the
+gated trees against the ungated one inside the block (``doc/plan.rst``, Clock
+tree). The remaining spread is closed inside the block and needs nothing
+from the chip; the specification's targets of 0.40 ns slow and 0.20 ns fast
+are not met (``signoff/pending``).
 
 The six SRAMs are clocked early on purpose, each from its own buffer tapped off
 the ungated tree, to give their inputs hold margin. The chip does not see
@@ -202,9 +205,9 @@ these clocks, but they explain why the macros' read paths have slack.
 ===========  ======================  =============================
 corner       arrival at ``A_CLK``    ahead of the ``clk`` mean
 ===========  ======================  =============================
-slow         1.788 to 2.173 ns       0.34 to 0.73 ns
-typical      1.134 to 1.419 ns       0.16 to 0.44 ns
-fast         0.769 to 0.990 ns       0.06 to 0.28 ns
+slow         1.424 to 1.578 ns       0.90 to 1.05 ns
+typical      0.895 to 0.978 ns       0.56 to 0.65 ns
+fast         0.596 to 0.647 ns       0.37 to 0.42 ns
 ===========  ======================  =============================
 
 Resets
