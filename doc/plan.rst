@@ -1236,6 +1236,18 @@ own extraction, in up to five rounds of two sessions each:
    only the nets whose pins changed or moved are routed again, followed by
    the fill and the antenna rounds.
 
+In the first round, before any repair, the ``clk`` tree is balanced again on
+the routed block's own extraction, with pads only: every branch whose
+registers end early gets an sg13g2_buf_2 chain up to a target 0.30 ns below
+the latest register (or the median, if that is later). The tree stage
+balances on placement estimates, and the extraction moves whole trees
+against each other by up to 0.2 ns: in ``int7`` the bank ports' capture
+trees ended at 2.834 ns and the ungated tree at 2.234 ns, a spread of
+0.600 ns against 0.419 ns at the tree stage. In ``int8`` 118 branches took
+130 pads and the spread on the final extraction fell to 0.392 ns slow and
+0.183 ns fast (``runs/int8.rst``). A lift is not used here, since it would
+draw a new long wire on a routed block.
+
 Each round after the first repairs what the routed result of the one before
 misses on its extraction, since the cells that a round repairs are timed on
 placement estimates until they are routed. From the second round on, a

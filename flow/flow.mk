@@ -57,7 +57,8 @@ $(RIGEL_STAMPS)/5_route: $(RIGEL_STAMPS)/4_cts FORCE
 $(RIGEL_STAMPS)/5_eco: $(RIGEL_STAMPS)/5_route FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/eco_prepare.tcl flow/scripts/eco.tcl flow/scripts/eco_nets.tcl \
 	  scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/repair.tcl flow/scripts/regfile_group.tcl \
-	  --section flow/settings.tcl:Routing --section flow/settings.tcl:ECO
+	  flow/scripts/clock_balance.tcl --section flow/settings.tcl:Routing --section flow/settings.tcl:ECO \
+	  --section "flow/settings.tcl:Clock tree"
 $(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_eco FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/final.tcl scripts/extraction.tcl
 $(RIGEL_STAMPS)/6_gds: $(RIGEL_STAMPS)/6_final FORCE

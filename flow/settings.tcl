@@ -69,3 +69,6 @@ set eco_setup_margin 0.1
 set eco_hold_margin 0.03
 set eco_max_passes 5
 set eco_load_margin 20
+# Early clk branches are padded in the first round, on the extraction, up to
+# this span (ns) below the latest register; 0 leaves the tree as built
+set clock_eco_span 0.30

@@ -22,6 +22,7 @@ namespace eval clock_balance {
   variable tap_delay 0.15
   variable tap_count 0
   variable tap_reach 300.0
+  variable estimate 1
 }
 
 proc clock_balance::arrival {pin_name} {
@@ -93,7 +94,11 @@ proc clock_balance::measure {} {
   variable block
   variable parent
   variable register_pins
-  estimate_parasitics -placement
+  variable estimate
+  # On a routed block the extraction stands, and only new nets are estimated
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   # Path arrivals exist only once a search has run
   sta::worst_slack_cmd max
   walk
@@ -237,6 +242,10 @@ proc clock_balance::pad {branch count} {
   set feed [$branch getNet]
   lassign [$branch getAvgXY] found x y
   for {set index 0} {$index < $count} {incr index} {
+    # A later session (the ECO) numbers on after the pads already placed
+    while {[$block findInst clock_pad_$pad_count] ne "NULL"} {
+      incr pad_count
+    }
     set name clock_pad_$pad_count
     incr pad_count
     set buffer [odb::dbInst_create $block $pad_master $name]

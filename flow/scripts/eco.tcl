@@ -56,6 +56,35 @@ estimate_parasitics -placement
 read_corner_spefs [file rootname $::env(STAGE_INPUT)].spef $prefix
 eco_report start $reports/5_eco${eco_round}_start.txt
 
+# Clock balance on the extraction
+# The tree stage balances on placement estimates, and the extraction then
+# moves whole trees against each other by up to 0.2 ns: in int7 the bank
+# ports' capture trees ended late (2.834 ns) and the ungated tree early
+# (2.234 ns), a spread of 0.600 ns against 0.419 ns at the tree stage. In
+# the first round, on the routed block's own extraction, every branch of the
+# clk tree that ends early gets a pad chain up to a target of the span below
+# the latest register, and the repairs of this round and the next ones see
+# what the pads change. Pads only: a lift would draw a new long wire.
+if {$eco_round == 1 && $clock_eco_span > 0} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  set clock_balance::block $block
+  set clock_balance::pad_master [[ord::get_db] findMaster $clock_pad_buffer]
+  set clock_balance::estimate 0
+  lassign [clock_balance::summary [clock_balance::measure]] count earliest median latest
+  set clock_target [expr {max($median, $latest - $clock_eco_span)}]
+  puts [format "eco clock arrivals on the extraction: %.3f to %.3f ns, median %.3f, target %.3f" \
+    $earliest $latest $median $clock_target]
+  lassign [clock_balance::round $clock_target $clock_balance_window $clock_pad_step 0] lifted padded pads
+  lassign [clock_balance::summary [clock_balance::measure]] count earliest median latest
+  puts [format "eco clock balance: %d branches padded with %d buffers, arrivals %.3f to %.3f ns" \
+    $padded $pads $earliest $latest]
+  # The repairs want the parasitics as at the start: estimates, then the
+  # extraction over them
+  estimate_parasitics -placement
+  read_corner_spefs [file rootname $::env(STAGE_INPUT)].spef $prefix
+  eco_report clock $reports/5_eco${eco_round}_clock.txt
+}
+
 # From the second round on, a routed result that meets every target on its
 # extraction stands as it is, and the round only puts the fill back
 proc eco_met {} {
