@@ -17,7 +17,10 @@ LVS), from the full sign-off run that ``make signoff`` started on the same
 database. The release run ``release-1.0`` (commit 6de8fcf, tag ``v1.0``)
 rebuilt the same database byte for byte from a clean checkout and ended
 SIGNOFF PASS, so the block is signed off and these are the release's
-figures (see `What was run`_).
+figures (see `What was run`_). The power table and the clock section give
+the release 1.1 candidate instead: ``int7`` (commit 10b006b), rebuilt as
+``release-1.1`` (commit c205b14, SIGNOFF PASS, ``runs/release-1.1.rst``).
+Its views are the ones committed in ``views/``.
 
 
 Views
@@ -172,8 +175,9 @@ chip balances its tree to the block's ``clk`` pin with the insertion delay
 below. The port budgets count from the mean arrival at the registers, so the
 mean is the figure to balance against.
 
-The figures come from ``make clock-report`` on ``int7`` (commit 10b006b,
-the tree of release 1.1), with parasitics extracted as in sign-off and
+The figures come from ``make clock-report`` on ``int7`` (commit 10b006b);
+the release candidate ``release-1.1`` (commit c205b14) rebuilt the same
+block and read the same figures. Parasitics are extracted as in sign-off and
 ``func`` constraints. Each arrival is taken midway between the early and late
 arrival, which removes the 5 % OCV derate. The skew is the latest minus the
 earliest register of the clock.

@@ -2,19 +2,19 @@
 
 Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened as one flat block (`rigel`) on IHP SG13G2 at 137 MHz (7.30 ns). It fetches 128-bit lines from a program buffer of two 256x64 SRAMs, aligns bundles of one to five 24-bit syllables and issues them to two load/store slots and two MAC slots (`MAC_SLOTS = 2`). A flop register file of 16 x 32 bits with eight read and five write ports and full bypass feeds the slots. Each MAC slot has two 16x16 lanes with two 40-bit accumulators each. Samples and coefficients sit in four 256x32 SRAMs, and a 64-bit fill port and an APB slave connect the block to the chip.
 
-**Status: release 1.0 is signed off; release 1.1 is in progress and not signed off.** Release 1.0 is commit 6de8fcf (tag `v1.0`). `make signoff` from a clean checkout of it (`release-1.0`, `runs/release-1.0.rst`) ends SIGNOFF PASS with 31 checks passed, and `signoff run --release` on the same build passes too. The scan shift, four-state, view and clock checks pass. Setup slack is +0.139 ns at the slow corner and hold +0.019 ns at the fast one. To rebuild it, check out the tag (`git checkout v1.0`) and run `make signoff`.
+**Status: release 1.0 is signed off; release 1.1 is not released yet.** Release 1.0 is commit 6de8fcf (tag `v1.0`, `runs/release-1.0.rst`); to rebuild it, check out the tag and run `make signoff`.
 
-Release 1.1 balances the `clk` tree across its 101 clock gates and clocks the SRAMs 1.0 ns early (`runs/clock-1.rst`, `runs/cts-7.rst`). Its first full build, `int5` (commit 5d2825b, `make signoff` from a clean checkout, `runs/int5.rst`), ends SIGNOFF FAIL. Its balancing moved 20 registers of one load slot onto another gate's tap, which equivalence and the gate-level bench caught. The script is fixed and now checks every register's gate after balancing, but nothing has been routed from the fix. Sign-off and the flow's final report both read a setup miss of -0.51 ns into the register file, which the third ECO round had estimated at +0.142 ns before routing. The branch `main` carries the 1.1 flow, so its committed `views/` are still those of release 1.0, and a sign-off of `main` fails the `rebuilt` check until a 1.1 build is signed off and its views are committed.
+Release 1.1 balances the `clk` tree across its 101 clock gates at lower clock power. Its candidate, `release-1.1`, is `make signoff` from a clean checkout of commit c205b14 (`runs/release-1.1.rst`): it ends SIGNOFF PASS with 31 checks passed, and the scan shift, four-state, view and clock checks pass. It meets every 1.1 target but the `clk` spread: setup +0.085 ns at the slow corner, hold +0.037 ns at the fast one, 627 hold buffers, 24.8 mW on the workload of which 8.5 mW is clock, and a spread of 0.600 ns slow and 0.255 ns fast against targets of 0.40 and 0.20 ns, which `signoff/pending` lists. Commit 2d14454 adds a balance on the extraction in the first ECO round; on `int7`'s routed block (`int8`, `runs/int8.rst`, no sign-off) it brings the spread to 0.392 ns slow and 0.183 ns fast. So `v1.1` is not tagged on c205b14: the release is to be the build of 2d14454 once a clean `make signoff` of it (`int9`, running at this commit) passes and its views are committed. Until then `main` fails `rebuilt`, since its committed views are those of c205b14.
 
 The placed trial design met its target: `place-7` had a slow-corner setup slack of -0.192 ns against the -0.37 ns allowed (5% of the period), and `place-6` +0.064 ns (`runs/place-6.rst`).
 
 **RTL freeze** was declared at 6b59ba0. The RTL changed twice after it. In ed2d31b the line queue hands the aligner a one-hot head, because the timing report showed the line-queue release path 1.16 ns over at placement. In bd21d87 three assertions wait for a core reset, so that a random start cannot fire them; synthesis drops the flags they use. Behaviour and cycle counts are unchanged. The outline set at freeze, a core of 1,664 x 1,111 um, is the one routed.
 
-![Released block release-1.0, units coloured by module](runs/release-1.0.png)
+![Release 1.1 candidate release-1.1, units coloured by module](runs/release-1.1.png)
 
 ## Targets and results
 
-Figures from the release run `release-1.0` (commit 6de8fcf), unless marked otherwise. `int3` gave the same figures.
+Figures from the release run `release-1.0` (commit 6de8fcf), unless marked otherwise. `int3` gave the same figures. The 1.1 candidate's figures are in the next table and in `runs/release-1.1.rst`.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -39,24 +39,28 @@ Figures from the release run `release-1.0` (commit 6de8fcf), unless marked other
 
 ## Clock tree, release 1.0 and 1.1
 
-The 1.0 figures are from `runs/release-1.0/clocks.txt`, `runs/clock-1.rst` and the sign-off of `release-1.0`. The 1.1 figures are from `int5` (commit 5d2825b): spreads and hold buffers from `scripts/clock_tree_analysis.tcl` on its final database with the flow's extraction, the rest from its sign-off run. `int5` has the register fault described above, so none of its figures is signed off.
+The 1.0 figures are from `runs/release-1.0/clocks.txt`, `runs/clock-1.rst` and the sign-off of `release-1.0`; the 1.1 figures from `int7` (commit 10b006b, the same flow as c205b14): spreads from `make clock-report`, hold buffers from `scripts/clock_tree_analysis.tcl` on its final database with the flow's extraction, the rest from its sign-off run. The last column is `int8` (no sign-off). The design of the tree is in `doc/plan.rst` (Clock tree), its attempts in `runs/cts-7.rst` and `runs/cts-15.rst`, and the routed builds in `runs/int5.rst`, `runs/int6.rst` and `runs/int7.rst`.
 
-| figure | 1.0 | 1.1 target | 1.1 (`int5`) |
-|---|---|---|---|
-| `clk` spread over register clock pins, slow corner | 2.249 ns | at most 0.40 ns | 0.477 ns (open) |
-| `clk` spread, fast corner | 0.894 ns | at most 0.20 ns | 0.205 ns (open) |
-| hold buffers in the final block | 1,728, 28,201 um2 | at most 864 and 14,100 um2 | 544, 8,883 um2 (not signed off) |
-| clock power on the workload, sign-off | 10.1 mW | no higher | 11.3 mW (open) |
-| total power on the workload, sign-off | 26.6 mW | lower | 27.6 mW (open) |
-| setup, slow corner, `func` and `shift` | +0.139 ns | at least 0 | -0.511 ns in `func` (open) |
-| hold, fast corner, both modes | +0.019 ns | at least 0 | +0.035 ns in the flow's final report (open) |
-| sign-off, scan shift, four-state, view and clock checks | pass | pass | SIGNOFF FAIL, 24 passed: gatesim, equiv, rtl, slack, rebuilt, record failed (open) |
+| figure | 1.0 | 1.1 target | 1.1 candidate (`int7`, c205b14) | status | `int8` (2d14454 by hand, no sign-off) |
+|---|---|---|---|---|---|
+| `clk` spread over register clock pins, slow corner | 2.249 ns | at most 0.40 ns | 0.600 ns | open | 0.392 ns |
+| `clk` spread, fast corner | 0.894 ns | at most 0.20 ns | 0.255 ns | open | 0.183 ns |
+| hold buffers in the final block | 1,728, 28,201 um2 | at most 864 and 14,100 um2 | 627, 10,239 um2 | met | 633, 10,337 um2 |
+| clock power on the workload, sign-off | 10.1 mW | no higher | 8.54 mW | met | not run |
+| total power on the workload, sign-off | 26.6 mW | lower | 24.8 mW | met | not run |
+| setup, slow corner, `func` and `shift` | +0.139 ns | at least 0 | +0.085 ns `func`, +1.300 ns `shift` | met | +0.107 ns (flow) |
+| hold, fast corner, both modes | +0.019 ns | at least 0 | +0.037 ns | met | +0.032 ns (flow) |
+| sign-off, scan shift, four-state, view and clock checks | pass | pass | pass (`release-1.1`) | met | not run |
+| utilization, cells and macros over the core | 56.8% | falls with the hold buffers | 55.1% | | |
+| mean `clk` insertion delay, slow / typical / fast | 2.513 / 1.575 / 1.049 ns | | 2.473 / 1.540 / 1.015 ns | | |
+
+Three routed builds missed the spread targets: `int5` (lifts and pads on the tree builder's tree, 0.477 / 0.205 ns, not signed off for a balancing fault since fixed), `int6` (the same with the fix, 0.578 / 0.206 ns, but 11.2 mW of clock power) and `int7`, the candidate's tree with small delay buffers and leaf buffers (0.600 / 0.255 ns). The tree is balanced at the tree stage on placement estimates, and the extraction then moves whole trees against each other by up to 0.2 ns (the bank ports' capture trees end late, the ungated tree early, and in `int6` the register file's operand trees). `int8` pads early branches on the routed block's own extraction in the first ECO round and meets both spreads on that extraction; it is not signed off.
 
 ## How timing was closed
 
 Four changes took the block from route-8 (-0.308 ns) to int3 and release-1.0 (+0.139 ns). Each has a run record.
 
-- An ECO stage after routing (`runs/eco-1.rst`, `runs/int2.rst`, `runs/int3.rst`) extracts as sign-off does, takes out runs of rebuffer cells that repair at global route left, repairs load, slew, setup and hold in bounded passes, and routes the changed nets again, in three rounds. The flow's final report now reads the same slack as sign-off.
+- An ECO stage after routing (`runs/eco-1.rst`, `runs/int2.rst`, `runs/int3.rst`) extracts as sign-off does, takes out runs of rebuffer cells that repair at global route left, repairs load, slew, setup and hold in bounded passes, and routes the changed nets again, in up to five rounds; from the second on, a round whose input meets every target on its extraction leaves it as it is (`runs/int7.rst`). The flow's final report now reads the same slack as sign-off.
 - Every program-buffer output drives one buffer at its pin (`runs/place-8.rst`), which took the macro's load from 67 fF to 12 fF at placement.
 - Clock gates move to the centre of their sinks, and gated sinks move to the nearest leaf of their tree (`runs/cts-2.rst`), which took the clock slew off the five far pins.
 - Data-bank input flops placed at their pins were tried and taken out again (`runs/int1.rst`): they put the bank-conflict paths 0.6 to 0.8 ns over.
@@ -67,12 +71,12 @@ Four changes took the block from route-8 (-0.308 ns) to int3 and release-1.0 (+0
 - The fast release path of the aligner is checked by the bench only through its effect on fetch (cycle counts of the loop cases). RTL assertions on the one-hot copies would fire under the random start state before the first reset, so there are none.
 - Under Verilator's random start with seed 2 (one of seeds 1 to 20), seven bench runs fail on the RTL. The reset synchronizer and `core_reset_q` start at 0, so `core_rst_n` is low from time zero without a falling edge, and the RTL's `negedge core_rst_n` processes behind clock gates that stay closed through the reset (registers, predicates, accumulators) keep their start values. This is a simulator artefact, not a design fault: the kit's flop clears on the `RESET_B` level, the release 1.0 netlist passes every run from the same seed, and `scripts/random_start_sim.py --reset-edge` passes all 220 runs (`runs/random-start.rst`).
 - The three assertion blocks of bd21d87 repeat the same reset-seen flag in three modules.
-- Each ECO round's own estimate is 0.3 to 0.8 ns better than the extraction that follows, because repaired cells are timed on placement estimates until they are routed. The third round's changes are small enough that its estimate held (+0.144 ns against +0.139 ns).
-- Utilization is 56.8% against the 57% goal, 0.2 points of cell area to spare.
+- Each ECO round's own estimate is 0.3 to 1.8 ns better than the extraction that follows, because repaired cells are timed on placement estimates until they are routed, and routing leaves slew misses on the nets it redraws. In `int5` three rounds ended at -0.51 ns; in `int6` and `int7` the third round's result met timing, and in `int7` rounds 4 and 5 left it as it was. Nothing guarantees that a round converges.
+- Utilization is 55.1% against the 55 to 57% goal, 0.15 points above its floor, since the balanced tree needs fewer hold buffers. No cells were added to hold it up.
 - The abstract has not been tried in a chip-level route, and scan capture is timed in no mode.
-- The 1.1 tree is balanced at the slow corner only. Its pad chains are sg13g2_buf_2, whose delay falls less than the tree's towards the fast corner, so the fast spread follows the slow one (0.205 ns in `int5`). The MAC 0 E2 far group ends late because repairs after balancing move it, and no pass balances again after them (`runs/cts-7.rst`).
-- The balanced tree of `int5` takes more clock power than release 1.0 (11.3 against 10.1 mW on the workload), because its pad chains and taps sit on the ungated side of the gates and toggle every cycle. Total power rose from 26.6 to 27.6 mW although the hold buffers fell from 1,728 to 544.
-- SRAM taps are chosen with an estimate of 0.2 ps per um of wire, so the macros' lead lands between 0.75 and 1.14 ns instead of 1.0 ns.
+- The 1.1 tree is balanced at the slow corner only and on placement estimates. Its pad chains and most delay buffers are sg13g2_buf_2, whose delay falls less than the tree's towards the fast corner, and extraction moves whole trees against each other by up to 0.2 ns, so both spread targets are missed (0.600 ns slow and 0.255 ns fast). No pass balances again after the repairs or on the extraction (`runs/int7.rst`, `runs/cts-15.rst`).
+- The 114 tap buffers of the 1.1 tree take 1.78 mW and its 258 pads 0.49 mW on the workload, all on the ungated side of the gates; lifts to far nets draw wires of up to 920 um (`runs/cts-15.rst`).
+- SRAM taps are chosen with an estimate of 0.2 ps per um of wire, so the macros' lead lands between 0.90 and 1.05 ns at the slow corner instead of 1.0 ns.
 
 ## Tools
 
