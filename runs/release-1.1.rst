@@ -13,7 +13,10 @@ Sign-off::
 
   SIGNOFF PASS rigel: 31 passed; not applicable: frozen, levels, faults
 
-RELEASE-BARS
+``signoff run signoff/rigel.toml --release`` on the same build, with its own
+output folder, gave the same verdict::
+
+  SIGNOFF PASS rigel: 31 passed; not applicable: frozen, levels, faults
 
 Our own checks, run by ``make signoff`` after the verdict::
 

@@ -73,4 +73,4 @@ cts-21,10b006b,clock tree (delay buffers sized again each round),-0.04,,-0.04,0.
 cts-22,uncommitted,clock tree (four rounds; late branches shed pads),-0.05,,-0.05,0.08,,,
 int7,10b006b,GDS with a five-round ECO (rounds 4 and 5 stood); make signoff SIGNOFF FAIL (rebuilt record only),0.085,0.085,0.000,0.037,0,0,635635
 int8,uncommitted,ECO of the next commit by hand on int7's route (six threads; clock pads on the extraction),0.107,,0.000,0.032,,,
-release-1.1,c205b14,make signoff from a clean clone (SIGNOFF PASS; not tagged),0.085,0.085,0.000,0.037,0,0,635635
+release-1.1,c205b14,make signoff from a clean clone (SIGNOFF PASS; --release PASS; not tagged),0.085,0.085,0.000,0.037,0,0,635635

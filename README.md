@@ -4,7 +4,7 @@ Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened a
 
 **Status: release 1.0 is signed off; release 1.1 is not released yet.** Release 1.0 is commit 6de8fcf (tag `v1.0`, `runs/release-1.0.rst`); to rebuild it, check out the tag and run `make signoff`.
 
-Release 1.1 balances the `clk` tree across its 101 clock gates at lower clock power. Its candidate, `release-1.1`, is `make signoff` from a clean checkout of commit c205b14 (`runs/release-1.1.rst`): it ends SIGNOFF PASS with 31 checks passed, and the scan shift, four-state, view and clock checks pass. It meets every 1.1 target but the `clk` spread: setup +0.085 ns at the slow corner, hold +0.037 ns at the fast one, 627 hold buffers, 24.8 mW on the workload of which 8.5 mW is clock, and a spread of 0.600 ns slow and 0.255 ns fast against targets of 0.40 and 0.20 ns, which `signoff/pending` lists. Commit 2d14454 adds a balance on the extraction in the first ECO round; on `int7`'s routed block (`int8`, `runs/int8.rst`, no sign-off) it brings the spread to 0.392 ns slow and 0.183 ns fast. So `v1.1` is not tagged on c205b14: the release is to be the build of 2d14454 once a clean `make signoff` of it (`int9`, running at this commit) passes and its views are committed. Until then `main` fails `rebuilt`, since its committed views are those of c205b14.
+Release 1.1 balances the `clk` tree across its 101 clock gates at lower clock power. Its candidate, `release-1.1`, is `make signoff` from a clean checkout of commit c205b14 (`runs/release-1.1.rst`): it ends SIGNOFF PASS with 31 checks passed, `signoff run --release` on the same build passes too, and the scan shift, four-state, view and clock checks pass. It meets every 1.1 target but the `clk` spread: setup +0.085 ns at the slow corner, hold +0.037 ns at the fast one, 627 hold buffers, 24.8 mW on the workload of which 8.5 mW is clock, and a spread of 0.600 ns slow and 0.255 ns fast against targets of 0.40 and 0.20 ns, which `signoff/pending` lists. Commit 2d14454 adds a balance on the extraction in the first ECO round; on `int7`'s routed block (`int8`, `runs/int8.rst`, no sign-off) it brings the spread to 0.392 ns slow and 0.183 ns fast. So `v1.1` is not tagged on c205b14: the release is to be the build of 2d14454 once a clean `make signoff` of it (`int9`, running at this commit) passes and its views are committed. Until then `main` fails `rebuilt`, since its committed views are those of c205b14.
 
 The placed trial design met its target: `place-7` had a slow-corner setup slack of -0.192 ns against the -0.37 ns allowed (5% of the period), and `place-6` +0.064 ns (`runs/place-6.rst`).
 
