@@ -76,6 +76,7 @@ Four changes took the block from route-8 (-0.308 ns) to int3 and release-1.0 (+0
 - The abstract has not been tried in a chip-level route, and scan capture is timed in no mode.
 - The 1.1 tree is balanced at the slow corner only and on placement estimates. Its pad chains and most delay buffers are sg13g2_buf_2, whose delay falls less than the tree's towards the fast corner, and extraction moves whole trees against each other by up to 0.2 ns, so both spread targets are missed (0.600 ns slow and 0.255 ns fast). No pass balances again after the repairs or on the extraction (`runs/int7.rst`, `runs/cts-15.rst`).
 - The 114 tap buffers of the 1.1 tree take 1.78 mW and its 258 pads 0.49 mW on the workload, all on the ungated side of the gates; lifts to far nets draw wires of up to 920 um (`runs/cts-15.rst`).
+- The balance on the extraction (commit 2d14454) pads only, so the latest tree (bank port 0's capture tree, 2.836 ns in `int8`) sets the late end, and its pads' power, hold and sign-off figures were not measured on a clean build yet (`runs/int8.rst`).
 - SRAM taps are chosen with an estimate of 0.2 ps per um of wire, so the macros' lead lands between 0.90 and 1.05 ns at the slow corner instead of 1.0 ns.
 
 ## Tools
