@@ -18,9 +18,9 @@ database. The release run ``release-1.0`` (commit 6de8fcf, tag ``v1.0``)
 rebuilt the same database byte for byte from a clean checkout and ended
 SIGNOFF PASS, so the block is signed off and these are the release's
 figures (see `What was run`_). The power table and the clock section give
-the release 1.1 candidate instead: ``int7`` (commit 10b006b), rebuilt as
-``release-1.1`` (commit c205b14, SIGNOFF PASS, ``runs/release-1.1.rst``).
-Its views are the ones committed in ``views/``.
+the release 1.1 build instead: ``int9`` (commit 2d14454, ``runs/int9.rst``),
+whose sign-off failed only ``rebuilt`` before its views, now committed in
+``views/``, were taken. Its release run is still to come.
 
 
 Views
@@ -157,12 +157,12 @@ workload at the typical corner.
 =========================================  ====================  ==========================
 figure                                     value                 run
 =========================================  ====================  ==========================
-static IR drop, ``VDD``                    2.18 mV (0.18 %)      full sign-off of ``int7``
-static IR drop, ``VSS``                    1.84 mV (0.15 %)      full sign-off of ``int7``
-power on the workload, typical corner      24.8 mW               full sign-off of ``int7``
-of which clock tree                        8.54 mW               full sign-off of ``int7``
-of which SRAMs                             5.76 mW               full sign-off of ``int7``
-leakage                                    0.010 mW              full sign-off of ``int7``
+static IR drop, ``VDD``                    2.16 mV (0.18 %)      full sign-off of ``int9``
+static IR drop, ``VSS``                    1.83 mV (0.15 %)      full sign-off of ``int9``
+power on the workload, typical corner      25.2 mW               full sign-off of ``int9``
+of which clock tree                        8.86 mW               full sign-off of ``int9``
+of which SRAMs                             5.76 mW               full sign-off of ``int9``
+leakage                                    0.010 mW              full sign-off of ``int9``
 =========================================  ====================  ==========================
 
 
@@ -175,32 +175,31 @@ chip balances its tree to the block's ``clk`` pin with the insertion delay
 below. The port budgets count from the mean arrival at the registers, so the
 mean is the figure to balance against.
 
-The figures come from ``make clock-report`` on ``int7`` (commit 10b006b);
-the release candidate ``release-1.1`` (commit c205b14) rebuilt the same
-block and read the same figures. Parasitics are extracted as in sign-off and
-``func`` constraints. Each arrival is taken midway between the early and late
-arrival, which removes the 5 % OCV derate. The skew is the latest minus the
-earliest register of the clock.
+The figures come from ``make clock-report`` on ``int9`` (commit 2d14454),
+with parasitics extracted as in sign-off and ``func`` constraints. Each
+arrival is taken midway between the early and late arrival, which removes the
+5 % OCV derate. The skew is the latest minus the earliest register of the
+clock.
 
 ===========  ========  =========  =========  =========  =========
 clock        corner    earliest   mean       latest     skew
 ===========  ========  =========  =========  =========  =========
-``clk``      slow      2.234 ns   2.473 ns   2.834 ns   0.600 ns
-``clk``      typical   1.375 ns   1.540 ns   1.765 ns   0.390 ns
-``clk``      fast      0.903 ns   1.015 ns   1.158 ns   0.255 ns
+``clk``      slow      2.443 ns   2.542 ns   2.836 ns   0.393 ns
+``clk``      typical   1.509 ns   1.582 ns   1.766 ns   0.258 ns
+``clk``      fast      0.976 ns   1.043 ns   1.159 ns   0.183 ns
 ``pclk``     slow      0.687 ns   0.692 ns   0.696 ns   0.009 ns
 ``pclk``     typical   0.427 ns   0.432 ns   0.435 ns   0.008 ns
-``pclk``     fast      0.279 ns   0.285 ns   0.287 ns   0.007 ns
+``pclk``     fast      0.279 ns   0.285 ns   0.287 ns   0.008 ns
 ===========  ========  =========  =========  =========  =========
 
-The mean ``clk`` insertion delay to balance against is 2.473 ns at the slow
-corner, 1.540 ns at the typical and 1.015 ns at the fast one; sign-off reads
-the same slow-corner mean (2.475 ns). Release 1.0 had 2.513, 1.575 and
-1.049 ns, with skews of 2.249, 1.383 and 0.894 ns. Release 1.1 balances the
+The mean ``clk`` insertion delay to balance against is 2.542 ns at the slow
+corner, 1.582 ns at the typical and 1.043 ns at the fast one. Release 1.0 had
+2.513, 1.575 and 1.049 ns, with skews of 2.249, 1.383 and 0.894 ns, and the
+earlier 1.1 candidate ``release-1.1`` (commit c205b14) 2.473, 1.540 and
+1.015 ns with skews of 0.600, 0.390 and 0.255 ns. Release 1.1 balances the
 gated trees against the ungated one inside the block (``doc/plan.rst``, Clock
-tree). The remaining spread is closed inside the block and needs nothing
-from the chip; the specification's targets of 0.40 ns slow and 0.20 ns fast
-are not met (``signoff/pending``).
+tree, and Repair and the ECO stage), so the skew is closed inside the block
+and needs nothing from the chip.
 
 The six SRAMs are clocked early on purpose, each from its own buffer tapped off
 the ungated tree, to give their inputs hold margin. The chip does not see
@@ -209,9 +208,9 @@ these clocks, but they explain why the macros' read paths have slack.
 ===========  ======================  =============================
 corner       arrival at ``A_CLK``    ahead of the ``clk`` mean
 ===========  ======================  =============================
-slow         1.424 to 1.578 ns       0.90 to 1.05 ns
-typical      0.895 to 0.978 ns       0.56 to 0.65 ns
-fast         0.596 to 0.647 ns       0.37 to 0.42 ns
+slow         1.417 to 1.584 ns       0.96 to 1.13 ns
+typical      0.894 to 0.982 ns       0.60 to 0.69 ns
+fast         0.595 to 0.649 ns       0.39 to 0.45 ns
 ===========  ======================  =============================
 
 Resets

@@ -4,13 +4,15 @@ Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened a
 
 **Status: release 1.0 is signed off; release 1.1 is not released yet.** Release 1.0 is commit 6de8fcf (tag `v1.0`, `runs/release-1.0.rst`); to rebuild it, check out the tag and run `make signoff`.
 
-Release 1.1 balances the `clk` tree across its 101 clock gates at lower clock power. Its candidate, `release-1.1`, is `make signoff` from a clean checkout of commit c205b14 (`runs/release-1.1.rst`): it ends SIGNOFF PASS with 31 checks passed, `signoff run --release` on the same build passes too, and the scan shift, four-state, view and clock checks pass. It meets every 1.1 target but the `clk` spread: setup +0.085 ns at the slow corner, hold +0.037 ns at the fast one, 627 hold buffers, 24.8 mW on the workload of which 8.5 mW is clock, and a spread of 0.600 ns slow and 0.255 ns fast against targets of 0.40 and 0.20 ns, which `signoff/pending` lists. Commit 2d14454 adds a balance on the extraction in the first ECO round; on `int7`'s routed block (`int8`, `runs/int8.rst`, no sign-off) it brings the spread to 0.392 ns slow and 0.183 ns fast. So `v1.1` is not tagged on c205b14: the release is to be the build of 2d14454 once a clean `make signoff` of it (`int9`, running at this commit) passes and its views are committed. Until then `main` fails `rebuilt`, since its committed views are those of c205b14.
+Release 1.1 balances the `clk` tree across its 101 clock gates at lower clock power. Its build `int9`, `make signoff` from a clean checkout of commit 2d14454 (`runs/int9.rst`), meets every 1.1 target: `clk` spread 0.393 ns slow and 0.183 ns fast, setup +0.107 ns slow, hold +0.039 ns, 633 hold buffers, 25.2 mW on the workload of which 8.9 mW is clock. Its sign-off failed only `rebuilt`, as expected before its views were committed; they are now committed with its recorded figures, and `signoff/pending` is empty. Not yet run: the release run of this state from a clean checkout, `signoff run --release`, and the tag `v1.1`.
+
+An earlier candidate, `release-1.1` (commit c205b14, `runs/release-1.1.rst`), is signed off: SIGNOFF PASS with 31 checks and `--release` passing, the scan shift, four-state, view and clock checks passing. It missed the spreads (0.600 and 0.255 ns), so it was not tagged. Commit 2d14454 then balanced the tree once more on the routed block's extraction (`runs/int8.rst`).
 
 The placed trial design met its target: `place-7` had a slow-corner setup slack of -0.192 ns against the -0.37 ns allowed (5% of the period), and `place-6` +0.064 ns (`runs/place-6.rst`).
 
 **RTL freeze** was declared at 6b59ba0. The RTL changed twice after it. In ed2d31b the line queue hands the aligner a one-hot head, because the timing report showed the line-queue release path 1.16 ns over at placement. In bd21d87 three assertions wait for a core reset, so that a random start cannot fire them; synthesis drops the flags they use. Behaviour and cycle counts are unchanged. The outline set at freeze, a core of 1,664 x 1,111 um, is the one routed.
 
-![Release 1.1 candidate release-1.1, units coloured by module](runs/release-1.1.png)
+![Release 1.1 candidate release-1.1 (c205b14), units coloured by module](runs/release-1.1.png)
 
 ## Targets and results
 
@@ -39,22 +41,22 @@ Figures from the release run `release-1.0` (commit 6de8fcf), unless marked other
 
 ## Clock tree, release 1.0 and 1.1
 
-The 1.0 figures are from `runs/release-1.0/clocks.txt`, `runs/clock-1.rst` and the sign-off of `release-1.0`; the 1.1 figures from `int7` (commit 10b006b, the same flow as c205b14): spreads from `make clock-report`, hold buffers from `scripts/clock_tree_analysis.tcl` on its final database with the flow's extraction, the rest from its sign-off run. The last column is `int8` (no sign-off). The design of the tree is in `doc/plan.rst` (Clock tree), its attempts in `runs/cts-7.rst` and `runs/cts-15.rst`, and the routed builds in `runs/int5.rst`, `runs/int6.rst` and `runs/int7.rst`.
+The 1.0 figures are from `runs/release-1.0/clocks.txt`, `runs/clock-1.rst` and the sign-off of `release-1.0`. The 1.1 figures are from `int9` (commit 2d14454) and, for the earlier candidate, `int7` (commit 10b006b, rebuilt as `release-1.1`): spreads from `make clock-report`, hold buffers from `scripts/clock_tree_analysis.tcl` on the final database with the flow's extraction, the rest from the sign-off run. The design of the tree is in `doc/plan.rst` (Clock tree), its attempts in `runs/cts-7.rst` and `runs/cts-15.rst`, and the routed builds in `runs/int5.rst`, `runs/int6.rst` and `runs/int7.rst`.
 
-| figure | 1.0 | 1.1 target | 1.1 candidate (`int7`, c205b14) | status | `int8` (2d14454 by hand, no sign-off) |
+| figure | 1.0 | 1.1 target | 1.1 (`int9`, 2d14454) | status | earlier candidate (`int7`, `release-1.1`) |
 |---|---|---|---|---|---|
-| `clk` spread over register clock pins, slow corner | 2.249 ns | at most 0.40 ns | 0.600 ns | open | 0.392 ns |
-| `clk` spread, fast corner | 0.894 ns | at most 0.20 ns | 0.255 ns | open | 0.183 ns |
-| hold buffers in the final block | 1,728, 28,201 um2 | at most 864 and 14,100 um2 | 627, 10,239 um2 | met | 633, 10,337 um2 |
-| clock power on the workload, sign-off | 10.1 mW | no higher | 8.54 mW | met | not run |
-| total power on the workload, sign-off | 26.6 mW | lower | 24.8 mW | met | not run |
-| setup, slow corner, `func` and `shift` | +0.139 ns | at least 0 | +0.085 ns `func`, +1.300 ns `shift` | met | +0.107 ns (flow) |
-| hold, fast corner, both modes | +0.019 ns | at least 0 | +0.037 ns | met | +0.032 ns (flow) |
-| sign-off, scan shift, four-state, view and clock checks | pass | pass | pass (`release-1.1`) | met | not run |
-| utilization, cells and macros over the core | 56.8% | falls with the hold buffers | 55.1% | | |
-| mean `clk` insertion delay, slow / typical / fast | 2.513 / 1.575 / 1.049 ns | | 2.473 / 1.540 / 1.015 ns | | |
+| `clk` spread over register clock pins, slow corner | 2.249 ns | at most 0.40 ns | 0.393 ns | met | 0.600 ns |
+| `clk` spread, fast corner | 0.894 ns | at most 0.20 ns | 0.183 ns | met | 0.255 ns |
+| hold buffers in the final block | 1,728, 28,201 um2 | at most 864 and 14,100 um2 | 633, 10,337 um2 | met | 627, 10,239 um2 |
+| clock power on the workload, sign-off | 10.1 mW | no higher | 8.86 mW | met | 8.54 mW |
+| total power on the workload, sign-off | 26.6 mW | lower | 25.2 mW | met | 24.8 mW |
+| setup, slow corner, `func` and `shift` | +0.139 ns | at least 0 | +0.107 ns `func`, +1.232 ns `shift` | met | +0.085 ns, +1.300 ns |
+| hold, fast corner, both modes | +0.019 ns | at least 0 | +0.039 ns | met | +0.037 ns |
+| sign-off, scan shift, four-state, view and clock checks | pass | pass | all checks but `rebuilt` pass; the release run is still to come | open | pass (`release-1.1`) |
+| utilization, cells and macros over the core | 56.8% | falls with the hold buffers | 55.2% | | 55.1% |
+| mean `clk` insertion delay, slow / typical / fast | 2.513 / 1.575 / 1.049 ns | | 2.542 / 1.582 / 1.043 ns | | 2.473 / 1.540 / 1.015 ns |
 
-Three routed builds missed the spread targets: `int5` (lifts and pads on the tree builder's tree, 0.477 / 0.205 ns, not signed off for a balancing fault since fixed), `int6` (the same with the fix, 0.578 / 0.206 ns, but 11.2 mW of clock power) and `int7`, the candidate's tree with small delay buffers and leaf buffers (0.600 / 0.255 ns). The tree is balanced at the tree stage on placement estimates, and the extraction then moves whole trees against each other by up to 0.2 ns (the bank ports' capture trees end late, the ungated tree early, and in `int6` the register file's operand trees). `int8` pads early branches on the routed block's own extraction in the first ECO round and meets both spreads on that extraction; it is not signed off.
+Three routed builds missed the spread targets: `int5` (lifts and pads on the tree builder's tree, 0.477 / 0.205 ns, not signed off for a balancing fault since fixed), `int6` (the same with the fix, 0.578 / 0.206 ns, but 11.2 mW of clock power) and `int7`, the candidate's tree with small delay buffers and leaf buffers (0.600 / 0.255 ns). The tree is balanced at the tree stage on placement estimates, and the extraction then moves whole trees against each other by up to 0.2 ns (the bank ports' capture trees end late, the ungated tree early, and in `int6` the register file's operand trees). The fourth design, in 2d14454, pads early branches on the routed block's own extraction in the first ECO round: `int8` (by hand on `int7`'s route) and the clean build `int9` meet both spreads.
 
 ## How timing was closed
 
@@ -72,12 +74,12 @@ Four changes took the block from route-8 (-0.308 ns) to int3 and release-1.0 (+0
 - Under Verilator's random start with seed 2 (one of seeds 1 to 20), seven bench runs fail on the RTL. The reset synchronizer and `core_reset_q` start at 0, so `core_rst_n` is low from time zero without a falling edge, and the RTL's `negedge core_rst_n` processes behind clock gates that stay closed through the reset (registers, predicates, accumulators) keep their start values. This is a simulator artefact, not a design fault: the kit's flop clears on the `RESET_B` level, the release 1.0 netlist passes every run from the same seed, and `scripts/random_start_sim.py --reset-edge` passes all 220 runs (`runs/random-start.rst`).
 - The three assertion blocks of bd21d87 repeat the same reset-seen flag in three modules.
 - Each ECO round's own estimate is 0.3 to 1.8 ns better than the extraction that follows, because repaired cells are timed on placement estimates until they are routed, and routing leaves slew misses on the nets it redraws. In `int5` three rounds ended at -0.51 ns; in `int6` and `int7` the third round's result met timing, and in `int7` rounds 4 and 5 left it as it was. Nothing guarantees that a round converges.
-- Utilization is 55.1% against the 55 to 57% goal, 0.15 points above its floor, since the balanced tree needs fewer hold buffers. No cells were added to hold it up.
+- Utilization is 55.2% against the 55 to 57% goal, 0.2 points above its floor, since the balanced tree needs fewer hold buffers. No cells were added to hold it up.
 - The abstract has not been tried in a chip-level route, and scan capture is timed in no mode.
-- The 1.1 tree is balanced at the slow corner only and on placement estimates. Its pad chains and most delay buffers are sg13g2_buf_2, whose delay falls less than the tree's towards the fast corner, and extraction moves whole trees against each other by up to 0.2 ns, so both spread targets are missed (0.600 ns slow and 0.255 ns fast). No pass balances again after the repairs or on the extraction (`runs/int7.rst`, `runs/cts-15.rst`).
-- The 114 tap buffers of the 1.1 tree take 1.78 mW and its 258 pads 0.49 mW on the workload, all on the ungated side of the gates; lifts to far nets draw wires of up to 920 um (`runs/cts-15.rst`).
-- The balance on the extraction (commit 2d14454) pads only, so the latest tree (bank port 0's capture tree, 2.836 ns in `int8`) sets the late end, and its pads' power, hold and sign-off figures were not measured on a clean build yet (`runs/int8.rst`).
-- SRAM taps are chosen with an estimate of 0.2 ps per um of wire, so the macros' lead lands between 0.90 and 1.05 ns at the slow corner instead of 1.0 ns.
+- The 1.1 tree is balanced at the slow corner only, at the tree stage on placement estimates and in the first ECO round on the extraction. Its pad chains and most delay buffers are sg13g2_buf_2, whose delay falls less than the tree's towards the fast corner, and extraction moves whole trees against each other by up to 0.2 ns, and the tree stage's balance missed both spread targets after extraction (0.600 ns slow and 0.255 ns fast in `int7`); the pads on the extraction in the first ECO round close them, with little margin at the slow corner (`runs/int9.rst`).
+- The 114 tap buffers of the 1.1 tree take 1.81 mW and its 388 pads 0.77 mW on the workload (`int9`), all on the ungated side of the gates; lifts to far nets draw wires of up to 920 um (`runs/cts-15.rst`).
+- The balance on the extraction (commit 2d14454) pads only, so the latest tree (bank port 0's capture tree, 2.836 ns) sets the late end, and the slow spread leaves 7 ps to its 0.40 ns target (`runs/int9.rst`). Its 130 pads add about 0.3 mW on the workload.
+- SRAM taps are chosen with an estimate of 0.2 ps per um of wire, so the macros' lead lands between 0.96 and 1.13 ns at the slow corner instead of 1.0 ns (`int9`).
 
 ## Tools
 
