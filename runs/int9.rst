@@ -59,6 +59,9 @@ Every target of release 1.1 is met on this build. The slow spread leaves
 7 ps to its 0.40 ns target; the late end is bank port 0's capture tree
 (2.836 ns), which pads cannot move.
 
+With commit 6951032, which holds these views and figures, checked out over
+``int9``'s build, ``signoff run --only rebuilt`` passes (3 of 3 items).
+
 Not run
 -------
 
