@@ -145,7 +145,9 @@ First round
        Release 1.0 had 725 delay cells on macro inputs (``clock-1``), and
        the 1.1 tree stage ``cts-13`` 162. The routed 1.1 tree of ``int7``
        has 104, with the macros clocked 0.90 to 1.05 ns ahead of the mean
-       register arrival at the slow corner (``runs/int7.rst``).
+       register arrival at the slow corner (``runs/int7.rst``). The
+       release 1.1 build (``int9``, rebuilt by ``release-1.1b``) also has
+       104, with the macros 0.96 to 1.13 ns ahead (``runs/int9.rst``).
    * - R11
      - A 100 um bank channel with the kit's 40 um halo leaves a 20 um strip,
        which cannot hold the bank's 214 flops.

@@ -9,18 +9,16 @@ clock pins and wires the fill port, APB, status and scan ports at the block's
 edges. Behaviour at the ports is in the interface notes, and the reasons for
 the floorplan, clocks and resets are in the specification.
 
-Every figure below names the run that made it. The figures are from
-``int3`` (commit 92ad8a1), the first routed block that closed timing. Its
-sign-off figures come from the recording run ``signoff-9`` and, for the
-checks that run left out (grid, IR drop, clocks, loads and slews, DRC and
-LVS), from the full sign-off run that ``make signoff`` started on the same
-database. The release run ``release-1.0`` (commit 6de8fcf, tag ``v1.0``)
-rebuilt the same database byte for byte from a clean checkout and ended
-SIGNOFF PASS, so the block is signed off and these are the release's
-figures (see `What was run`_). The power table and the clock section give
-the release 1.1 build instead: ``int9`` (commit 2d14454, ``runs/int9.rst``),
-whose sign-off failed only ``rebuilt`` before its views, now committed in
-``views/``, were taken. Its release run is still to come.
+Every figure below names the run that made it. The block is release 1.1,
+signed off by the release run ``release-1.1b`` (commit 16506da, tag
+``v1.1``, ``runs/release-1.1b.rst``): a clean checkout that ended SIGNOFF
+PASS, with ``signoff run --release`` passing on its build. It rebuilt
+``int9`` (commit 2d14454, ``runs/int9.rst``) byte for byte, so figures of
+``int9`` are the release's too. Release 1.1 keeps release 1.0's RTL,
+outline, pins, power grid and port budgets. Figures of ``int3`` (commit
+92ad8a1) and its recording run ``signoff-9`` are release 1.0's: its release
+run ``release-1.0`` (commit 6de8fcf, tag ``v1.0``) rebuilt ``int3`` byte for
+byte (see `What was run`_).
 
 
 Views
@@ -46,22 +44,27 @@ file                    contents
 
 The SPEF is extracted exactly as sign-off extracts it: the kit's OpenRCX rules
 with its cut resistances, and the capacitance scaled by 1.12 for the slow and
-0.88 for the fast corner. The slow and fast files of ``int3`` equal those of
-``signoff-9`` line for line, apart from the date. Our mode files find their
+0.88 for the fast corner. The slow and fast files of ``release-1.1b``
+equal those of its sign-off line for line, apart from the date, as those of
+``int3`` equalled ``signoff-9``'s. Our mode files find their
 port reference register with a helper of the sign-off tool, which the chip
 does not have, so ``make views`` chooses the register on the routed tree and
 writes its pin into ``rigel_func.sdc`` and ``rigel_shift.sdc``. Read with the netlist and SPEF
-alone, they reproduce sign-off's slacks (``make views-check`` on ``int3``
-against ``signoff-9``):
+alone, they reproduce sign-off's slacks (``make views-check`` in the release
+run ``release-1.1b`` against its own sign-off; the 1.0 figures are from
+``int3`` against ``signoff-9``):
 
-================  ============  ===============  ===========  ==============
-mode, corner      setup, views  setup, sign-off  hold, views  hold, sign-off
-================  ============  ===============  ===========  ==============
-``func`` slow     +0.139 ns     +0.139 ns        +0.131 ns    +0.131 ns
-``func`` fast     +2.879 ns     +2.865 ns        +0.028 ns    +0.020 ns
-``shift`` slow    +1.130 ns     +1.130 ns        +0.131 ns    +0.131 ns
-``shift`` fast    +5.056 ns     +5.056 ns        +0.028 ns    +0.019 ns
-================  ============  ===============  ===========  ==============
+======================  ============  ===============  ===========  ==============
+mode, corner            setup, views  setup, sign-off  hold, views  hold, sign-off
+======================  ============  ===============  ===========  ==============
+``func`` slow           +0.107 ns     +0.107 ns        +0.170 ns    +0.170 ns
+``func`` fast           +2.934 ns     +2.947 ns        +0.039 ns    +0.039 ns
+``shift`` slow          +1.232 ns     +1.232 ns        +0.170 ns    +0.170 ns
+``shift`` fast          +5.052 ns     +5.052 ns        +0.039 ns    +0.039 ns
+``func`` slow, 1.0      +0.139 ns     +0.139 ns        +0.131 ns    +0.131 ns
+``func`` fast, 1.0      +2.879 ns     +2.865 ns        +0.028 ns    +0.020 ns
+``shift`` fast, 1.0     +5.056 ns     +5.056 ns        +0.028 ns    +0.019 ns
+======================  ============  ===============  ===========  ==============
 
 The fast figures differ a little because the reference register is chosen
 at the slow corner, while sign-off chooses it again at each corner.
@@ -74,14 +77,15 @@ Floorplan
 =========
 
 The outline is a rectangle with its long side south, used in orientation R0.
-The figures are from ``signoff-9``.
+The figures are from ``signoff-9`` (release 1.0) and hold for 1.1, but for
+the utilization, which is from ``release-1.1b``.
 
 =====================  ==================================================
 item                   value
 =====================  ==================================================
 die (LEF ``SIZE``)     1,684.32 x 1,134.00 um (1.91 mm2)
 core                   1,664.16 x 1,111.32 um, 10.08 um in from the east and west edges and 11.34 um from the north and south
-utilization            56.8 % (cells and macros over the core)
+utilization            55.2 % (cells and macros over the core; 56.8 % in 1.0)
 orientation            R0 only, since the pins sit on fixed edges
 =====================  ==================================================
 
@@ -90,7 +94,8 @@ Pins
 
 Signal pins are 0.2 by 0.72 um rectangles on the die edge. They are spaced
 two tracks apart, so a pin column is dense and short. The figures are read
-from ``rigel.lef`` of ``int3``, the abstract kept in ``views/``.
+from ``rigel.lef`` of ``release-1.1b``, the abstract kept in ``views/``;
+the pins are those of 1.0.
 
 =======  =====  ======  ============  ==============  =======================================
 edge     pins   layer   pitch         span            ports
@@ -157,12 +162,12 @@ workload at the typical corner.
 =========================================  ====================  ==========================
 figure                                     value                 run
 =========================================  ====================  ==========================
-static IR drop, ``VDD``                    2.16 mV (0.18 %)      full sign-off of ``int9``
-static IR drop, ``VSS``                    1.83 mV (0.15 %)      full sign-off of ``int9``
-power on the workload, typical corner      25.2 mW               full sign-off of ``int9``
-of which clock tree                        8.86 mW               full sign-off of ``int9``
-of which SRAMs                             5.76 mW               full sign-off of ``int9``
-leakage                                    0.010 mW              full sign-off of ``int9``
+static IR drop, ``VDD``                    2.16 mV (0.18 %)      ``release-1.1b``
+static IR drop, ``VSS``                    1.83 mV (0.15 %)      ``release-1.1b``
+power on the workload, typical corner      25.2 mW               ``release-1.1b``
+of which clock tree                        8.86 mW               ``release-1.1b``
+of which SRAMs                             5.76 mW               ``release-1.1b``
+leakage                                    0.010 mW              ``release-1.1b``
 =========================================  ====================  ==========================
 
 
@@ -175,7 +180,8 @@ chip balances its tree to the block's ``clk`` pin with the insertion delay
 below. The port budgets count from the mean arrival at the registers, so the
 mean is the figure to balance against.
 
-The figures come from ``make clock-report`` on ``int9`` (commit 2d14454),
+The figures come from ``make clock-report`` in the release run
+``release-1.1b`` (commit 16506da), the same as on ``int9`` (commit 2d14454),
 with parasitics extracted as in sign-off and ``func`` constraints. Each
 arrival is taken midway between the early and late arrival, which removes the
 5 % OCV derate. The skew is the latest minus the earliest register of the
@@ -268,16 +274,17 @@ ports                            clock       mode       input       output
 
 ``rst_n`` and ``presetn`` have a maximum delay of one core period from the
 pin and no hold check, since both are synchronized inside. ``scan_en`` and
-``scan_mode`` are static in ``func``. In ``signoff-9`` every port budget was
-met at every corner, and in the full sign-off of ``int3`` the skew between
-port registers was 0.316 ns at the slow corner.
+``scan_mode`` are static in ``func``. In ``release-1.1b`` every port budget
+was met at every corner and the skew between port registers was 0.088 ns at
+the slow corner (0.316 ns in the full sign-off of ``int3``, release 1.0).
 
 
 Test
 ====
 
 Every flop is a scan flop, in eight chains stitched by placement. Chain i
-runs from ``scan_in[i]`` to ``scan_out[i]``. In ``int3`` the chains hold
+runs from ``scan_in[i]`` to ``scan_out[i]``. In ``release-1.1b``, as in
+``int3``, the chains hold
 497 to 498 flops, 3,982 in all, and the scan shift simulation shifted them all
 on the final netlist (562 cycles).
 
@@ -301,6 +308,14 @@ which reads and writes all six macros (address map in the interface notes).
 What was run
 ============
 
+Release 1.1: the release run ``release-1.1b``, ``make signoff`` from a clean
+checkout of commit 16506da with the views and recorded figures of ``int9``
+committed and an empty pending list, rebuilt ``int9``'s database byte for
+byte and ended SIGNOFF PASS with 31 checks passed, ``rebuilt`` and
+``record`` among them. ``signoff run --release`` passed on its build. The
+scan shift, four-state, view and clock checks passed on it.
+
+Release 1.0:
 For ``int3`` the recording run ``signoff-9`` ran the bench, size, placement,
 routing, slack, exceptions, constraint and power checks, and every limit in
 them was met. The full sign-off run that ``make signoff`` started on the same

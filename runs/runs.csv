@@ -75,3 +75,4 @@ int7,10b006b,GDS with a five-round ECO (rounds 4 and 5 stood); make signoff SIGN
 int8,uncommitted,ECO of the next commit by hand on int7's route (six threads; clock pads on the extraction),0.107,,0.000,0.032,,,
 release-1.1,c205b14,make signoff from a clean clone (SIGNOFF PASS; --release PASS; not tagged),0.085,0.085,0.000,0.037,0,0,635635
 int9,2d14454,make signoff from a clean clone (SIGNOFF FAIL: rebuilt only; all 1.1 targets met),0.107,0.107,0.000,0.039,0,0,636932
+release-1.1b,16506da,make signoff from a clean clone (SIGNOFF PASS; --release PASS; tagged v1.1),0.107,0.107,0.000,0.039,0,0,636932
