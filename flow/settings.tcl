@@ -72,3 +72,7 @@ set eco_load_margin 20
 # Early clk branches are padded in the first round, on the extraction, up to
 # this span (ns) below the latest register; 0 leaves the tree as built
 set clock_eco_span 0.30
+# Before that, branches that end later than this (ns) above the median on
+# the extraction lose pad buffers that the tree stage put in front of them
+# on placement estimates; 0 leaves them
+set clock_eco_late 0.20

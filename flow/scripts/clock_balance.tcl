@@ -263,6 +263,52 @@ proc clock_balance::pad {branch count} {
   $branch connect $feed
 }
 
+# Up to count pad buffers taken out from in front of a branch. Only a pad
+# whose output drives nothing but the branch or the next pad of its chain
+# comes out, so every other load keeps its clock. Returns the number taken.
+proc clock_balance::unpad {branch count} {
+  set removed 0
+  while {$removed < $count} {
+    set net [$branch getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} break
+    set inst [$driver getInst]
+    if {![string match clock_pad_* [$inst getName]]} break
+    set feed [[$inst findITerm A] getNet]
+    $branch disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $branch connect $feed
+    incr removed
+  }
+  return $removed
+}
+
+# Late branches lose pads down to the limit (ns): gates judged by the mean
+# of their registers, leaves by their latest register less the window.
+# Returns the branches trimmed and the pads taken out.
+proc clock_balance::trim {limit window step} {
+  set trimmed 0
+  set removed 0
+  foreach level {gate leaf} {
+    set below [measure]
+    dict for {branch times} $below {
+      if {($level eq "gate") != [is_gate $branch]} continue
+      lassign [stats $times] low mean high
+      set excess [expr {$level eq "gate" ? $mean - $limit : $high - $window - $limit}]
+      if {$excess <= 0} continue
+      set count [expr {int(ceil($excess / $step - 0.25))}]
+      if {$count <= 0} continue
+      set taken [unpad $branch $count]
+      if {$taken > 0} {
+        incr trimmed
+        incr removed $taken
+      }
+    }
+  }
+  return [list $trimmed $removed]
+}
+
 # The gate above every register, empty for the ungated tree. Balancing must
 # leave it unchanged, since a register moved to another gate's tree loads on
 # that gate's enable.

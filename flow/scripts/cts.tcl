@@ -537,7 +537,27 @@ if {[remove_rebuffer_runs $block 5] > 0} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
 }
+# The SRAM data inputs are left out of hold repair here. Their capture
+# clock is the long tap wire to A_CLK, which the placement estimate takes at
+# the clock wire's 2.49 ohm/um, where the router lays it on Metal3 to Metal5
+# at 0.63 to 1.54 ohm/um. At the fast corner the estimate therefore clocks
+# the macros after their input registers: in rel12d, pb0.sram/A_CLK read
+# 1.33 ns at this stage against 1.14 ns at its registers, and 0.74 ns once
+# routed. This stage's repair then put 598 hold buffers in, and 272 of them
+# ended on SRAM input paths that held 0.3 to 0.75 ns of hold slack with them
+# in the final block. On the same placement, this stage inserted 305 with
+# the inputs left out. The route stage repairs hold again on global-route
+# parasitics, and the ECO rounds on the extraction, with these inputs in.
+set sram_data_inputs {}
+foreach pin [get_pins *.sram/*] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "A_CLK"} {
+    lappend sram_data_inputs $pin
+  }
+}
+puts "SRAM inputs left to the later hold repairs: [llength $sram_data_inputs]"
+set_false_path -hold -to $sram_data_inputs
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -to $sram_data_inputs
 join_regfile_group $block $group [regfile_members $block $regfile_module.] 1
 clamp_regfile_group $block $group
 

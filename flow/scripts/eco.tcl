@@ -71,6 +71,18 @@ if {$eco_round == 1 && $clock_eco_span > 0} {
   set clock_balance::pad_master [[ord::get_db] findMaster $clock_pad_buffer]
   set clock_balance::estimate 0
   lassign [clock_balance::summary [clock_balance::measure]] count earliest median latest
+  # Branches that the tree stage padded on placement estimates and that end
+  # late on the extraction give pads back first. In rel12d the 32 registers
+  # of register-file entry 5 ended at 2.96 to 3.00 ns behind five pads,
+  # 0.12 ns after the next latest register, and set both spreads.
+  if {$clock_eco_late > 0} {
+    puts [format "eco clock arrivals on the extraction: %.3f to %.3f ns, median %.3f, late limit %.3f" \
+      $earliest $latest $median [expr {$median + $clock_eco_late}]]
+    lassign [clock_balance::trim [expr {$median + $clock_eco_late}] $clock_balance_window $clock_pad_step] trimmed removed
+    lassign [clock_balance::summary [clock_balance::measure]] count earliest median latest
+    puts [format "eco clock trim: %d branches gave back %d pads, arrivals %.3f to %.3f ns" \
+      $trimmed $removed $earliest $latest]
+  }
   set clock_target [expr {max($median, $latest - $clock_eco_span)}]
   puts [format "eco clock arrivals on the extraction: %.3f to %.3f ns, median %.3f, target %.3f" \
     $earliest $latest $median $clock_target]
