@@ -70,9 +70,17 @@ set eco_hold_margin 0.03
 set eco_max_passes 5
 set eco_load_margin 20
 # Early clk branches are padded in the first round, on the extraction, up to
-# this span (ns) below the latest register; 0 leaves the tree as built
-set clock_eco_span 0.30
+# this span (ns) below the latest register, or to the median if that is
+# later; 0 leaves the tree as built. A pad is about 0.1 ns, so branches up
+# to 0.075 ns below the target stay as they are. On the first round input of
+# rel12e a span of 0.30 (target at the median, 2.603 ns) ended at 2.498 to
+# 2.894 ns, and 0.25 at 2.555 to 2.894 ns.
+set clock_eco_span 0.25
 # Before that, branches that end later than this (ns) above the median on
 # the extraction lose pad buffers that the tree stage put in front of them
 # on placement estimates; 0 leaves them
 set clock_eco_late 0.20
+# A padded branch may end up to this far (ns) below the latest register,
+# so that branches whose registers spread over more than the window still
+# take pads
+set clock_eco_ceiling 0.05

@@ -152,7 +152,8 @@ the early end to 2.596 ns. The hold buffers grew by 154, all of them at the macr
 155 register-to-SRAM paths against 104 in 1.1, besides 441 on scan hops and
 74 others. The macros lead the registers' mean by 1.03 to 1.11 ns, inside
 1.1's range of 0.96 to 1.13 ns, and the mean arrival is 0.17 ns later than in
-1.1. Why these paths need more delay was not analysed further.
+1.1. Why these paths need more delay was not analysed in that session; the
+analysis below followed.
 
 A further round at 6.667 ns
 ---------------------------
@@ -166,3 +167,59 @@ stopped OpenROAD with signal 11 in its first move
 sizing-only ``repair_timing`` on the final database in a plain session
 stopped the same way. Neither produced a layout, and neither was pursued
 further.
+
+Causes of the spread and of the hold buffers
+--------------------------------------------
+
+Read afterwards from this build's clock report files (``clocks_slow.tsv``,
+``clocks_fast.tsv``) and from timing sessions on its databases at the fast
+corner:
+
+- **Spread.** The 32 registers of register-file entry 5 set the late end at
+  both corners: 2.961 to 3.001 ns slow and 1.214 to 1.237 ns fast. Without
+  them the latest register is at 2.882 ns slow (entry 13) and 1.169 ns fast,
+  which would give spreads of 0.286 and 0.135 ns. The gate of entry 5 is fed
+  through five pad buffers (``clock_pad_175`` to ``clock_pad_179``) that the
+  tree stage put in on placement estimates. Its ``CLK`` arrives at 0.818 ns
+  fast, against 0.674 to 0.764 ns for the other fifteen entries. The first ECO round
+  only adds pads, so it could not take these back.
+- **Hold buffers at the macros.** They sit on 206 input pins of three
+  macros: pb0 (139 pins: every ``A_DIN`` and ``A_BM`` bit, the address
+  and the enables), dx0 (28) and pb1 (33). On four sampled pins the final
+  block gives these paths 0.32 to 0.75 ns of hold slack at the fast corner
+  with the cells in. Taking the cells' delay off those paths leaves +0.08
+  to +0.15 ns, so they are not needed there. The tree stage put them in: on its
+  placement estimate, ``pb0.sram/A_CLK`` arrives at 1.33 ns fast, after its
+  input registers (1.14 ns). After routing it arrives at 0.74 ns. The tap
+  wire from ``delaybuf_31_clk`` to ``sram_clock_buffer_pb0`` took 0.69 ns
+  on the estimate and 0.24 ns extracted. The estimate charges clock wires
+  2.49 ohm/um, where the router lays them on Metal3 to Metal5 at 0.63 to
+  1.54 ohm/um. The cell delays of the tree shrink at the fast corner, but
+  the wire's delay does not, so the estimate clocked the macros late there.
+
+Both are changed in the flow at commit 330784a, and build ``rel12e``
+(``runs/rel12e.rst``) is its run. On this build's placement, a trial of the
+changed tree stage alone inserted 305 hold buffers, where this build's
+tree stage inserted 598.
+
+Sizing at 6.667 ns without the crash
+------------------------------------
+
+The signal 11 above comes from the global router's callback on a cell swap
+when no incremental global routing is open. In a scratch session on this
+build's ``5_eco.odb``, read with its own extraction and the flow SDC at
+6.667 ns, ``global_route -start_incremental`` ahead of a sizing-only
+``repair_timing`` (no buffering, cloning, pin swaps or buffer removal) ran
+without a crash. It resized 53 cells, and the worst slack on the unchanged
+extraction went from -0.309 to -0.179 ns (TNS -6.81 to -2.00 ns, 26
+endpoints). The register-file write paths then met. What was left:
+
+- the aligner's ``de_syllable_m1`` from ``u_line_queue.head_select``: a
+  5.95 ns data path with a ``nand3_1`` driving 0.05 pF at the end (0.57 ns);
+- the ``dy0``/``dy1`` address and write-data registers: -0.16 ns.
+
+The same session with buffering moves stopped with RSZ-0074: the rounds
+leave global routes for only some nets. Without a new placement and
+routing, the session made no layout, so this is an estimate, not a
+sign-off figure.
+

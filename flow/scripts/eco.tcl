@@ -84,9 +84,13 @@ if {$eco_round == 1 && $clock_eco_span > 0} {
       $trimmed $removed $earliest $latest]
   }
   set clock_target [expr {max($median, $latest - $clock_eco_span)}]
-  puts [format "eco clock arrivals on the extraction: %.3f to %.3f ns, median %.3f, target %.3f" \
-    $earliest $latest $median $clock_target]
-  lassign [clock_balance::round $clock_target $clock_balance_window $clock_pad_step 0] lifted padded pads
+  # A branch may be padded until its latest register comes near the latest
+  # of all, rather than only within the window above the target, so that
+  # branches whose registers spread more than the window still take pads.
+  set clock_window [expr {max($clock_balance_window, $latest - $clock_eco_ceiling - $clock_target)}]
+  puts [format "eco clock arrivals on the extraction: %.3f to %.3f ns, median %.3f, target %.3f, window %.3f" \
+    $earliest $latest $median $clock_target $clock_window]
+  lassign [clock_balance::round $clock_target $clock_window $clock_pad_step 0] lifted padded pads
   lassign [clock_balance::summary [clock_balance::measure]] count earliest median latest
   puts [format "eco clock balance: %d branches padded with %d buffers, arrivals %.3f to %.3f ns" \
     $padded $pads $earliest $latest]
