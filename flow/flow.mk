@@ -26,13 +26,14 @@ define run_stage
 	mv $(2).tmp $(2)
 endef
 
-.PHONY: synth floorplan place cts route eco final gds def FORCE
+.PHONY: synth floorplan place cts route eco slew final gds def FORCE
 synth: $(RIGEL_BUILD)/1_synth.v
 floorplan: $(RIGEL_BUILD)/2_floorplan.odb
 place: $(RIGEL_BUILD)/3_place.odb
 cts: $(RIGEL_BUILD)/4_cts.odb
 route: $(RIGEL_BUILD)/5_route.odb
 eco: $(RIGEL_BUILD)/5_eco.odb
+slew: $(RIGEL_BUILD)/5_slew.odb
 final: $(RIGEL_BUILD)/6_final.odb
 gds: $(RIGEL_BUILD)/6_final.gds
 def: $(RIGEL_BUILD)/6_final.def
@@ -60,7 +61,11 @@ $(RIGEL_STAMPS)/5_eco: $(RIGEL_STAMPS)/5_route FORCE
 	  scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/repair.tcl flow/scripts/regfile_group.tcl \
 	  flow/scripts/clock_balance.tcl --section flow/settings.tcl:Routing --section flow/settings.tcl:ECO \
 	  --section "flow/settings.tcl:Clock tree"
-$(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_eco FORCE
+$(RIGEL_STAMPS)/5_slew: $(RIGEL_STAMPS)/5_eco FORCE
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(ECO_SDC) flow/scripts/clock_slew_find.tcl flow/scripts/clock_slew_fix.tcl \
+	  scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/regfile_group.tcl flow/scripts/eco_nets.tcl \
+	  --section "flow/settings.tcl:Clock slew" --section flow/settings.tcl:Routing
+$(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_slew FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/final.tcl scripts/extraction.tcl
 $(RIGEL_STAMPS)/6_gds: $(RIGEL_STAMPS)/6_final FORCE
 	@$(STAMP) $@ $<
@@ -114,8 +119,15 @@ $(RIGEL_BUILD)/5_eco.odb: $(RIGEL_STAMPS)/5_eco | $(RIGEL_BUILD)/5_route.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_eco4.odb,$(RIGEL_BUILD)/5_eco5_prepared.odb,flow/scripts/eco_prepare.tcl,5_eco5_prepare,ECO_ROUND=5,$(ECO_SDC))
 	$(call run_stage,$(RIGEL_BUILD)/5_eco5_prepared.odb,$@,flow/scripts/eco.tcl,5_eco5,ECO_ROUND=5,$(ECO_SDC))
 
-$(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/5_eco.odb
-	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$@,flow/scripts/final.tcl,6_final)
+# Register clock pins near sign-off's slew limit at the typical corner, which
+# the flow's corners do not time, get a clock buffer of their own: one session
+# extracts and lists them, the next places and routes the buffers.
+$(RIGEL_BUILD)/5_slew.odb: $(RIGEL_STAMPS)/5_slew | $(RIGEL_BUILD)/5_eco.odb
+	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$(RIGEL_REPORTS)/5_slew_pins.txt,flow/scripts/clock_slew_find.tcl,5_slew_find,,$(ECO_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$@,flow/scripts/clock_slew_fix.tcl,5_slew,CLOCK_SLEW_PINS=$(RIGEL_REPORTS)/5_slew_pins.txt,$(ECO_SDC))
+
+$(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/5_slew.odb
+	$(call run_stage,$(RIGEL_BUILD)/5_slew.odb,$@,flow/scripts/final.tcl,6_final)
 
 $(RIGEL_BUILD)/6_final.def $(RIGEL_BUILD)/6_final.v: $(RIGEL_BUILD)/6_final.odb
 

@@ -61,6 +61,14 @@ set clock_far_tap_buffer sg13g2_buf_8
 set clock_far_tap 300.0
 set delay_buffer_rules {{sg13g2_buf_2 2 100.0} {sg13g2_buf_4 4 200.0} {sg13g2_buf_8 8 400.0}}
 
+# Clock slew
+# Register clock pins whose slew at the typical corner comes within the
+# margin of sign-off's limit (ns) get a clock buffer of their own beside them
+# after the ECO rounds
+set clock_slew_limit 0.150
+set clock_slew_margin 0.015
+set clock_slew_buffer sg13g2_buf_8
+
 # Routing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
