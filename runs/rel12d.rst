@@ -197,10 +197,10 @@ corner:
   1.54 ohm/um. The cell delays of the tree shrink at the fast corner, but
   the wire's delay does not, so the estimate clocked the macros late there.
 
-Both are changed in the flow at commit 330784a, and build ``rel12e``
-(``runs/rel12e.rst``) is its run. On this build's placement, a trial of the
-changed tree stage alone inserted 305 hold buffers, where this build's
-tree stage inserted 598.
+Both are changed in the flow from commit 330784a, and the builds ``rel12e``
+and ``rel12f`` ran it (``runs/rel12f.rst``). On this build's placement, a
+trial of the changed tree stage alone inserted 305 hold buffers, where this
+build's tree stage inserted 598.
 
 Sizing at 6.667 ns without the crash
 ------------------------------------

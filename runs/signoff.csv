@@ -1,31 +1,31 @@
 name,figure,value
 rigel,bench_fill_beats_per_cycle,0.33
 rigel,bench_macs_per_cycle,4
-rigel,cell_area_um2,668615
+rigel,cell_area_um2,661677
 rigel,core_area_um2,1.84941e+06
 rigel,die_area_um2,1.91002e+06
-rigel,excepted_endpoints,6238
+rigel,excepted_endpoints,6230
 rigel,exceptions,12
-rigel,hold_slack_ns,0.033358
+rigel,hold_slack_ns,0.031204
 rigel,max_delays_ns,7.3
 rigel,period_ns,7.3
-rigel,power_mw,28.2256
-rigel,setup_slack_ns,0.324153
+rigel,power_mw,27.7951
+rigel,setup_slack_ns,0.192397
 rigel,synth_cells,37504
-rigel,timed_endpoints,24512
-rigel,wire_length_um,3.23695e+06
+rigel,timed_endpoints,24508
+rigel,wire_length_um,3.21077e+06
 rigel_150,bench_fill_beats_per_cycle,0.33
 rigel_150,bench_macs_per_cycle,4
-rigel_150,cell_area_um2,668615
+rigel_150,cell_area_um2,661677
 rigel_150,core_area_um2,1.84941e+06
 rigel_150,die_area_um2,1.91002e+06
-rigel_150,excepted_endpoints,6238
+rigel_150,excepted_endpoints,6230
 rigel_150,exceptions,12
-rigel_150,hold_slack_ns,0.033358
+rigel_150,hold_slack_ns,0.031204
 rigel_150,max_delays_ns,6.667
 rigel_150,period_ns,6.667
-rigel_150,power_mw,30.8315
-rigel_150,setup_slack_ns,-0.308846
+rigel_150,power_mw,30.3606
+rigel_150,setup_slack_ns,-0.440603
 rigel_150,synth_cells,37504
-rigel_150,timed_endpoints,24512
-rigel_150,wire_length_um,3.23695e+06
+rigel_150,timed_endpoints,24508
+rigel_150,wire_length_um,3.21077e+06
