@@ -280,7 +280,9 @@ the RTL changed. An entry marked (pending) has not been run yet.
        k-induction from reset. The write path left the failing list at every
        trial placement from ``t150b`` on, but it is again the worst path of
        the 150 MHz sign-off of ``rel12d`` (-0.309 ns from the registered
-       hits through the priority mux), so this fault is open at 150 MHz.
+       hits through the priority mux), and in that of ``rel12f`` the
+       registered hits into an entry's gate enable read -0.321 ns, so this
+       fault is open at 150 MHz.
    * - R19
      - The stage table did not add up to the 191 failing endpoints and had
        no rows for the SRAM address path, the data-macro read or DE.
@@ -347,7 +349,8 @@ the RTL changed. An entry marked (pending) has not been run yet.
        predicts the 150 MHz figure and the causes of the rise at 137 MHz, and
        IR is checked at both.
      - ``power`` and ``ir`` pass in both sign-offs of ``rel12d``: 28.2 mW
-       at 137 MHz and 30.8 mW at 150 MHz, IR 0.157 % and 0.172 %.
+       at 137 MHz and 30.8 mW at 150 MHz, IR 0.157 % and 0.172 %; and of
+       ``rel12f``: 27.8 and 30.4 mW, IR 0.160 % and 0.175 %.
    * - R27
      - The bench, coverage and mutants cannot show that every copy of every
        select is right. A copy stuck at 0 for LS1 reading r15 corrupts only
@@ -364,7 +367,7 @@ the RTL changed. An entry marked (pending) has not been run yet.
      - Corrected to one incrementer, clamp and AND-OR a lane. The
        accumulate path had +0.430 ns at 6.667 ns on ``base-150``.
      - The accumulators are not among the 61 failing endpoints of the
-       150 MHz sign-off of ``rel12d``.
+       150 MHz sign-off of ``rel12d``, nor among the 70 of ``rel12f``.
    * - R29
      - The new flops on ``u_decode``'s RD gate would stretch that gate's tree
        across the decode band and the fence, with 7 ps of spread margin left
@@ -372,13 +375,13 @@ the RTL changed. An entry marked (pending) has not been run yet.
      - low
      - The register file has its own gate for the new flops.
      - ``make clock-report`` on ``rel12d``: spreads 0.405 and 0.203 ns, both
-       just over their targets (``runs/rel12d.rst``), so the spread part is
-       open.
+       just over their targets (``runs/rel12d.rst``). On the release build
+       ``rel12f``: 0.361 and 0.199 ns, both met (``runs/rel12f.rst``).
    * - R30
      - The plan left out the SDC set of each grade, that both sign-off files
        judge one build, the failing equivalence run, the new scan chain
        length and the outcome after three missed attempts.
      - low
      - Added to the plan.
-     - ``make scan-check`` on ``rel12d``: eight chains of 529 to 530 flops
-       (4,238 in all) shift.
+     - ``make scan-check`` on ``rel12d`` and on ``rel12f``: eight chains of
+       529 to 530 flops (4,238 in all) shift.

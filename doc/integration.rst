@@ -10,9 +10,9 @@ edges. Behaviour at the ports is in the interface notes, and the reasons for
 the floorplan, clocks and resets are in the specification.
 
 Every figure below names the run that made it. The block is release 1.2,
-built by ``rel12d`` (commits 4536646 and 398caac, ``runs/rel12d.rst``) and
-signed off at 137 MHz by the release run ``release-1.2``
-(``runs/release-1.2.rst``) on that build. Release 1.2 keeps release 1.1's
+built by ``rel12f`` (commits ad9fec0 and e4e9431, ``runs/rel12f.rst``) and
+signed off at 137 MHz by the release run ``release-1.2b``
+(``runs/release-1.2b.rst``) on that build. Release 1.2 keeps release 1.1's
 outline, macro places, pins, power grid and port budgets, and adds a 150 MHz
 grade whose setup at the slow corner is still open (see `Speed grades`_).
 Figures of release 1.1 come from its release run ``release-1.1b`` (commit
@@ -31,7 +31,7 @@ grade      ``clk``   SDC set                                    status in releas
 =========  ========  ========================================  ==============================
 137 MHz    7.30 ns   ``rigel_func.sdc``, ``rigel_shift.sdc``    signed off (``signoff/rigel.toml``)
 150 MHz    6.667 ns  ``rigel_150_func.sdc``,                    setup at the slow corner open,
-                     ``rigel_150_shift.sdc``                    -0.309 ns on 61 endpoints
+                     ``rigel_150_shift.sdc``                    -0.441 ns on 70 endpoints
 =========  ========  ========================================  ==============================
 
 The sets differ only where the period enters: the ``clk`` period, the
@@ -75,20 +75,20 @@ port reference register with a helper of the sign-off tool, which the chip
 does not have, so ``make views`` chooses the register on the routed tree and
 writes its pin into each grade's ``func`` and ``shift`` files. Read with the
 netlist and SPEF alone, they reproduce sign-off's slacks (``make
-views-check`` in the release run ``release-1.2`` against its own sign-off of
+views-check`` in the release run ``release-1.2b`` against its own sign-off of
 each grade; the 1.1 figures are from ``release-1.1b`` and the 1.0 figures
 from ``int3`` against ``signoff-9``):
 
 ======================  ============  ===============  ===========  ==============
 mode, corner            setup, views  setup, sign-off  hold, views  hold, sign-off
 ======================  ============  ===============  ===========  ==============
-``func`` slow           +0.324 ns     +0.324 ns        +0.166 ns    +0.166 ns
-``func`` fast           +2.917 ns     +2.920 ns        +0.032 ns    +0.033 ns
-``shift`` slow          +1.535 ns     +1.535 ns        +0.166 ns    +0.166 ns
-``shift`` fast          +5.175 ns     +5.175 ns        +0.033 ns    +0.033 ns
-``func`` slow, 150      -0.309 ns     -0.309 ns        +0.166 ns    +0.166 ns
-``func`` fast, 150      +2.284 ns     +2.287 ns        +0.032 ns    +0.033 ns
-``shift`` slow, 150     +0.902 ns     +0.902 ns        +0.166 ns    +0.166 ns
+``func`` slow           +0.192 ns     +0.192 ns        +0.126 ns    +0.126 ns
+``func`` fast           +2.926 ns     +2.924 ns        +0.031 ns    +0.031 ns
+``shift`` slow          +1.772 ns     +1.772 ns        +0.126 ns    +0.126 ns
+``shift`` fast          +5.273 ns     +5.273 ns        +0.031 ns    +0.031 ns
+``func`` slow, 150      -0.441 ns     -0.441 ns        +0.126 ns    +0.126 ns
+``func`` fast, 150      +2.293 ns     +2.291 ns        +0.031 ns    +0.031 ns
+``shift`` slow, 150     +1.139 ns     +1.139 ns        +0.126 ns    +0.126 ns
 ``func`` slow, 1.1      +0.107 ns     +0.107 ns        +0.170 ns    +0.170 ns
 ``func`` fast, 1.1      +2.934 ns     +2.947 ns        +0.039 ns    +0.039 ns
 ``func`` slow, 1.0      +0.139 ns     +0.139 ns        +0.131 ns    +0.131 ns
@@ -108,14 +108,14 @@ Floorplan
 
 The outline is a rectangle with its long side south, used in orientation R0.
 The figures are from ``signoff-9`` (release 1.0) and hold for 1.1 and 1.2,
-but for the utilization, which is from the sign-off of ``rel12d``.
+but for the utilization, which is from the sign-off of ``rel12f``.
 
 =====================  ==================================================
 item                   value
 =====================  ==================================================
 die (LEF ``SIZE``)     1,684.32 x 1,134.00 um (1.91 mm2)
 core                   1,664.16 x 1,111.32 um, 10.08 um in from the east and west edges and 11.34 um from the north and south
-utilization            56.9 % (cells and macros over the core; 55.2 % in 1.1, 56.8 % in 1.0)
+utilization            56.6 % (cells and macros over the core; 55.2 % in 1.1, 56.8 % in 1.0)
 orientation            R0 only, since the pins sit on fixed edges
 =====================  ==================================================
 
@@ -192,16 +192,16 @@ workload at the typical corner.
 =========================================  ====================  ==========================
 figure                                     value                 run
 =========================================  ====================  ==========================
-static IR drop, ``VDD``, 137 MHz           1.89 mV (0.16 %)      ``release-1.2``
-static IR drop, ``VSS``, 137 MHz           1.45 mV (0.12 %)      ``release-1.2``
-power on the workload, 137 MHz             28.2 mW               ``release-1.2``
-of which clock tree                        10.6 mW               ``release-1.2``
-of which SRAMs                             5.76 mW               ``release-1.2``
-leakage                                    0.011 mW              ``release-1.2``
-static IR drop, ``VDD``, 150 MHz           2.07 mV (0.17 %)      ``release-1.2``
-static IR drop, ``VSS``, 150 MHz           1.59 mV (0.13 %)      ``release-1.2``
-power on the workload, 150 MHz             30.8 mW               ``release-1.2``
-of which clock tree                        11.6 mW               ``release-1.2``
+static IR drop, ``VDD``, 137 MHz           1.91 mV (0.16 %)      ``release-1.2b``
+static IR drop, ``VSS``, 137 MHz           1.39 mV (0.12 %)      ``release-1.2b``
+power on the workload, 137 MHz             27.8 mW               ``release-1.2b``
+of which clock tree                        10.3 mW               ``release-1.2b``
+of which SRAMs                             5.76 mW               ``release-1.2b``
+leakage                                    0.011 mW              ``release-1.2b``
+static IR drop, ``VDD``, 150 MHz           2.10 mV (0.17 %)      ``release-1.2b``
+static IR drop, ``VSS``, 150 MHz           1.52 mV (0.13 %)      ``release-1.2b``
+power on the workload, 150 MHz             30.4 mW               ``release-1.2b``
+of which clock tree                        11.2 mW               ``release-1.2b``
 power on the workload, 137 MHz, 1.1        25.2 mW               ``release-1.1b``
 =========================================  ====================  ==========================
 
@@ -216,7 +216,7 @@ chip balances its tree to the block's ``clk`` pin with the insertion delay
 below. The port budgets count from the mean arrival at the registers, so the
 mean is the figure to balance against.
 
-The figures come from ``make clock-report`` on ``rel12d``, the build of
+The figures come from ``make clock-report`` on ``rel12f``, the build of
 release 1.2, with parasitics extracted as in sign-off and ``func``
 constraints. They hold for both grades. Each
 arrival is taken midway between the early and late arrival, which removes the
@@ -226,20 +226,21 @@ clock.
 ===========  ========  =========  =========  =========  =========
 clock        corner    earliest   mean       latest     skew
 ===========  ========  =========  =========  =========  =========
-``clk``      slow      2.596 ns   2.710 ns   3.001 ns   0.405 ns
-``clk``      typical   1.596 ns   1.680 ns   1.871 ns   0.275 ns
-``clk``      fast      1.034 ns   1.103 ns   1.237 ns   0.203 ns
-``pclk``     slow      0.721 ns   0.727 ns   0.733 ns   0.012 ns
-``pclk``     typical   0.447 ns   0.452 ns   0.457 ns   0.010 ns
-``pclk``     fast      0.292 ns   0.296 ns   0.299 ns   0.008 ns
+``clk``      slow      2.547 ns   2.684 ns   2.908 ns   0.361 ns
+``clk``      typical   1.557 ns   1.666 ns   1.826 ns   0.269 ns
+``clk``      fast      1.014 ns   1.094 ns   1.212 ns   0.199 ns
+``pclk``     slow      0.710 ns   0.717 ns   0.724 ns   0.014 ns
+``pclk``     typical   0.441 ns   0.446 ns   0.451 ns   0.010 ns
+``pclk``     fast      0.288 ns   0.293 ns   0.296 ns   0.008 ns
 ===========  ========  =========  =========  =========  =========
 
-The mean ``clk`` insertion delay to balance against is 2.710 ns at the slow
-corner, 1.680 ns at the typical and 1.103 ns at the fast one, for both
+The mean ``clk`` insertion delay to balance against is 2.684 ns at the slow
+corner, 1.666 ns at the typical and 1.094 ns at the fast one, for both
 grades. Release 1.1 had 2.542, 1.582 and 1.043 ns with skews of 0.393, 0.258
 and 0.183 ns, and release 1.0 2.513, 1.575 and 1.049 ns with skews of 2.249,
-1.383 and 0.894 ns. The 1.2 skews miss the 1.1 targets of 0.40 ns slow and
-0.20 ns fast by 5 and 3 ps (``runs/rel12d.rst``). Release 1.1 balances the
+1.383 and 0.894 ns. The 1.2 skews meet the 1.1 targets of 0.40 ns slow and
+0.20 ns fast, the fast one by 1 ps (``runs/rel12f.rst``); the first 1.2
+build, ``rel12d``, missed them by 5 and 3 ps (``runs/rel12d.rst``). Release 1.1 balances the
 gated trees against the ungated one inside the block (``doc/plan.rst``, Clock
 tree, and Repair and the ECO stage), so the skew is closed inside the block
 and needs nothing from the chip.
@@ -314,8 +315,8 @@ ports                            clock       mode       input       output
 ``rst_n`` and ``presetn`` have a maximum delay of one core period from the
 pin and no hold check, since both are synchronized inside. The rows marked
 150 are the 150 MHz set's. ``scan_en`` and ``scan_mode`` are static in
-``func``. In the sign-off of ``rel12d`` every port budget was met at every
-corner in both grades, and the skew between port registers was 0.092 ns at
+``func``. In the sign-off of ``rel12f`` every port budget was met at every
+corner in both grades, and the skew between port registers was 0.113 ns at
 the slow corner (0.088 ns in 1.1, 0.316 ns in the full sign-off of ``int3``,
 release 1.0).
 
@@ -324,7 +325,7 @@ Test
 ====
 
 Every flop is a scan flop, in eight chains stitched by placement. Chain i
-runs from ``scan_in[i]`` to ``scan_out[i]``. In ``rel12d`` the chains hold
+runs from ``scan_in[i]`` to ``scan_out[i]``. In ``rel12f`` the chains hold
 529 to 530 flops, 4,238 in all, and the scan shift simulation shifted them
 all on the final netlist (594 cycles). Release 1.1 had 497 to 498 flops.
 
@@ -348,15 +349,17 @@ which reads and writes all six macros (address map in the interface notes).
 What was run
 ============
 
-Release 1.2: the build ``rel12d`` was made once in a clean clone (commits
-4536646, then 398caac for the ECO rounds, ``runs/release-1.2.rst``), and the
-release run ``release-1.2``, ``make -j2 signoff`` on it at commit 2b7044b with
-its views and recorded figures committed, gave SIGNOFF PASS on ``rigel`` with
-31 checks passed and SIGNOFF OPEN on ``rigel_150``, whose setup at the slow
-corner stands in ``signoff/pending``. ``signoff run --release`` of ``rigel``
-passed on its build. The scan shift, four-state, view (both grades) and
-clock checks passed on it. ``make equiv-check`` proves the changed units
-equal to release 1.1 under the assumptions listed in the README.
+Release 1.2: the build ``rel12f`` was made in a clean clone (commit ad9fec0,
+then e4e9431 for the clock-slew stage, ``runs/release-1.2b.rst``), and the
+release run ``release-1.2b``, ``make -j2 signoff`` on it at commit 55c8629
+with its views and recorded figures committed, gave SIGNOFF PASS on
+``rigel`` with 31 checks passed and SIGNOFF OPEN on ``rigel_150``, whose
+setup at the slow corner stands in ``signoff/pending``. ``signoff run
+--release`` of ``rigel`` passed on its build. The scan shift, four-state,
+view (both grades) and clock checks passed on it. ``make equiv-check``
+proves the changed units equal to release 1.1 under the assumptions listed
+in the README. The first 1.2 build, ``rel12d``, and its release run
+``release-1.2`` (commit 2b7044b) are recorded in ``runs/release-1.2.rst``.
 
 Release 1.1: the release run ``release-1.1b``, ``make signoff`` from a clean
 checkout of commit 16506da with the views and recorded figures of ``int9``

@@ -1222,7 +1222,12 @@ path. Placement and the tree stage take such runs out again, but global
 route cannot, because removing a buffer crashes the router while it holds
 the nets. Repair at global route also keeps a 10 % load margin, since
 ``route-6`` read a program-buffer output at 67 fF against 64 fF after
-extraction.
+extraction. The tree stage leaves the SRAM data inputs out of its hold
+repair: its placement estimate takes clock wires at 2.49 ohm/um, so at the
+fast corner it clocks the macros after their input registers, and in
+``rel12d`` 272 cells that it put on SRAM input paths held 0.3 to 0.75 ns of
+hold slack in the final block. Repair at global route and in the ECO rounds
+covers those inputs (``runs/rel12d.rst``).
 
 After detailed routing, the ECO stage repairs the routed block on sign-off's
 own extraction, in up to five rounds of two sessions each:
@@ -1237,9 +1242,13 @@ own extraction, in up to five rounds of two sessions each:
    the fill and the antenna rounds.
 
 In the first round, before any repair, the ``clk`` tree is balanced again on
-the routed block's own extraction, with pads only: every branch whose
-registers end early gets an sg13g2_buf_2 chain up to a target 0.30 ns below
-the latest register (or the median, if that is later). The tree stage
+the routed block's own extraction. Branches that end more than 0.20 ns above
+the median first give back pads that the tree stage put in front of them
+(in ``rel12d`` five such pads held register-file entry 5 at the late end of
+both corners). Then every branch whose registers end early gets an
+sg13g2_buf_2 chain up to a target 0.25 ns below the latest register (or the
+median, if that is later), as long as its own latest register stays 0.05 ns
+below the latest of all (``runs/rel12f.rst``). The tree stage
 balances on placement estimates, and the extraction moves whole trees
 against each other by up to 0.2 ns: in ``int7`` the bank ports' capture
 trees ended at 2.834 ns and the ungated tree at 2.234 ns, a spread of
@@ -1270,9 +1279,17 @@ into shapes that the detailed router stops on. As its own stage it also
 leaves the routed database untouched and reruns alone, in 11 minutes for
 ``eco-1``.
 
-The ECO does not touch the clock tree or the nets that a macro pin drives,
-so the program-buffer loads and the clock slew are repaired in placement and
-in the tree stage, as described above.
+The ECO's repairs do not touch the clock tree or the nets that a macro pin
+drives, so the program-buffer loads and the clock slew are repaired in
+placement and in the tree stage, as described above. The flow times the slow
+and fast corners, and sign-off limits the clock slew at the typical one, so a
+clock-slew stage follows the ECO rounds. One session extracts at the typical
+corner as sign-off does and lists every register clock pin within 15 ps of
+the 150 ps limit, and the next gives each group of such pins on one net
+within 50 um a clock buffer of its own beside them and routes the changed
+nets. In ``rel12f`` it buffered three pins, the worst at 201.6 ps, on a leaf
+net with 1.0 kohm of routed wire, and the worst clock pin then read 131.5 ps
+(``runs/rel12f.rst``).
 
 ==========================================  ======================  ==================
 figure, routed and extracted                ``signoff-5r``          ``signoff-7``
@@ -1479,12 +1496,22 @@ Outcome
    ``rel12a``, ``rel12c``); the copies deepened the tree and were taken out.
    The third gave the fetch release its own cone back and closed the
    placement gate (``rel12d``, -0.063 ns), but the ECO rounds at 6.667 ns
-   diverged, so they close 7.30 ns (``constraints/rigel_eco.sdc``). The
-   release build signs off 137 MHz at +0.324 ns and misses 150 MHz by
-   0.309 ns on 61 endpoints: the register-file write path from the
-   registered hits through the priority mux, the data-bank address from the
-   AGU's pointer select to ``dy0`` and ``dy1`` at the east edge, and the
-   bundle crossbar into DE (``runs/place-150.rst``, ``runs/rel12d.rst``).
+   diverged, so they close 7.30 ns (``constraints/rigel_eco.sdc``). That
+   build signed off 137 MHz at +0.324 ns and missed 150 MHz by 0.309 ns on
+   61 endpoints: the register-file write path from the registered hits
+   through the priority mux, the data-bank address from the AGU's pointer
+   select to ``dy0`` and ``dy1`` at the east edge, and the bundle crossbar
+   into DE (``runs/place-150.rst``, ``runs/rel12d.rst``). Its ``clk``
+   spreads missed the 1.1 targets by 5 and 3 ps, and its hold buffers grew
+   to 787. The release build ``rel12f`` has the same RTL and placement. Its
+   tree stage leaves the SRAM data inputs to the later hold repairs, and
+   its first ECO round gives tree-stage pads back and pads closer to the
+   latest register. A clock-slew stage follows the ECO rounds. It signs off
+   137 MHz at +0.192 ns with spreads of 0.361 and 0.199 ns and 559 hold
+   buffers. It misses 150 MHz by 0.441 ns on 70 endpoints: the aligner's
+   release select into the loop unit, the registered write hits into the
+   register-file entries, and the line-queue head select
+   (``runs/rel12f.rst``).
 
 Model and assembler
 ===================

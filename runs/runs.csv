@@ -79,3 +79,7 @@ release-1.1b,16506da,make signoff from a clean clone (SIGNOFF PASS; --release PA
 rel12a,cc63886,"routed at 6.667 ns, stopped in the first ECO round (global route -1.749 ns at 6.667 ns after repair, TNS -507.6 ns)",-1.749,,-507.600,,0,,
 rel12d,398caac,"routed at 6.667 ns, ECO at 7.30 ns; signoff --record of both grades (rigel SIGNOFF PASS at 7.30 ns; rigel_150 setup -0.309 ns at 6.667 ns)",0.324,0.324,0.000,0.033,0,0,668615
 release-1.2,2b7044b,"make -j2 signoff on the rel12d build in its clean clone (rigel SIGNOFF PASS, --release PASS; rigel_150 SIGNOFF OPEN on setup; tagged v1.2)",0.324,0.324,0.000,0.033,0,0,668615
+rel12e,330784a,"routed at 6.667 ns, ECO at 7.30 ns; not signed off (clk spread 0.386/0.202 ns, 557 hold buffers)",0.278,,0.000,0.033,0,,
+rel12f,ad9fec0,"routed at 6.667 ns, ECO at 7.30 ns; signoff --record of both grades: only clocks failed (clock pin slew 201.6 ps at the typical corner); rigel_150 setup -0.441 ns at 6.667 ns",0.192,0.192,0.000,0.031,0,0,661630
+rel12f-slew,e4e9431,"rel12f with the clock-slew stage; signoff --record of both grades (rigel SIGNOFF PASS at 7.30 ns; rigel_150 setup -0.441 ns at 6.667 ns)",0.192,0.192,0.000,0.031,0,0,661677
+release-1.2b,55c8629,"make -j2 signoff on the rel12f build in its clean clone (rigel SIGNOFF PASS, --release PASS; rigel_150 SIGNOFF OPEN on setup; tagged v1.2)",0.192,0.192,0.000,0.031,0,0,661677
