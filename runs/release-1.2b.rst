@@ -44,6 +44,13 @@ The views read back as the chip reads them gave the sign-off's slacks at
 both grades (``func`` slow setup +0.192 and -0.441 ns, fast hold +0.031 ns
 in both).
 
+CI: ``.ci/run`` passed in 12.5 minutes with ``RIGEL_THREADS=4`` and an empty
+HOME, in a clean clone of 565e74e (this record's commit but for this
+paragraph) without the shared lock. Its first run on ad9fec0 stopped in
+sign-off's ``mutants`` check, which could not start its bench ("prlimit:
+failed to execute ... Text file busy"). The rerun of the same commit passed,
+and nothing was changed for it.
+
 Figures
 -------
 
