@@ -358,7 +358,7 @@ setup at the slow corner stands in ``signoff/pending``. ``signoff run
 --release`` of ``rigel`` passed on its build. The scan shift, four-state,
 view (both grades) and clock checks passed on it. ``make equiv-check``
 proves the changed units equal to release 1.1 under the assumptions listed
-in the README. The first 1.2 build, ``rel12d``, and its release run
+in ``doc/weaknesses.rst``. The first 1.2 build, ``rel12d``, and its release run
 ``release-1.2`` (commit 2b7044b) are recorded in ``runs/release-1.2.rst``.
 
 Release 1.1: the release run ``release-1.1b``, ``make signoff`` from a clean
