@@ -26,12 +26,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # Placed design against the constraints of both speed grades and the floorplan targets
-early: place
-	signoff run signoff/rigel.toml --early $(RIGEL_BUILD)/3_place.odb
-	signoff run signoff/rigel_150.toml --early $(RIGEL_BUILD)/3_place.odb
+early: spare
+	signoff run signoff/rigel.toml --early $(RIGEL_BUILD)/3_spare.odb
+	signoff run signoff/rigel_150.toml --early $(RIGEL_BUILD)/3_spare.odb
 
-floorplan-check: place
-	$(PYTHON) flow/check_floorplan.py $(RIGEL_BUILD)/3_place.odb
+floorplan-check: spare
+	$(PYTHON) flow/check_floorplan.py $(RIGEL_BUILD)/3_spare.odb
 
 # Own checks on the final netlist
 FINAL_NETLIST ?= $(RIGEL_BUILD)/6_final.v

@@ -34,7 +34,8 @@
     "rtl/rigel_reset_sync.sv",
     "rtl/rigel_sram_256x32.sv",
     "rtl/rigel_sram_256x64.sv",
-    "rtl/rigel_sync.sv"
+    "rtl/rigel_sync.sv",
+    "rtl/rigel_tie_pair.sv"
   ],
   "inc": [],
   "clocks": [

@@ -385,3 +385,91 @@ the RTL changed. An entry marked (pending) has not been run yet.
      - Added to the plan.
      - ``make scan-check`` on ``rel12d`` and on ``rel12f``: eight chains of
        529 to 530 flops (4,238 in all) shift.
+
+Spare cells and metal changes
+=============================
+
+The plan for spare cells and metal-only changes (specification, Spare cells
+and metal changes) was reviewed against the requirements alone, before the
+first build with spare cells. Entries marked (pending) wait for the release
+1.3 build or the 1.3.1 change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R31
+     - The one planned metal change, error responses on writes to read-only
+       registers, was not worked through. Its address decode may exist in no
+       single net of the flat netlist, and the gates it needs may not fit in
+       the clusters by the APB registers.
+     - high
+     - ``apb_pslverr`` is already a flop-driven port, so the change adds
+       logic in front of that flop only. The ECO stage of 1.3.1 builds the
+       decode from spare cells of the clusters nearest the APB registers and
+       from existing decode nets, and names every cell it uses.
+     - (pending) sign-off of 1.3.1 with ``frozen`` passing, ``equiv`` and
+       ``rtl`` against the 1.3.1 RTL, and the testbench's writes to every
+       read-only register.
+   * - R32
+     - Using a spare flop adds a load to a clock leaf, a reset net and
+       ``scan_en``, and any of them may already carry eight. A new leaf
+       buffer delays its sinks by a buffer, and the new shift path may miss
+       hold at the fast corner.
+     - medium
+     - The plan states the cost: a spare buffer for each full net, a changed
+       tree listed as an exception, and hold on the shift path with no delay
+       cell. No delay cell is added to the clusters, because the planned
+       change has no register and the area band has no room for one.
+     - None yet. The 1.3.1 record gives what a change with a register would
+       need.
+   * - R33
+     - The plan said a metal revision reroutes the changed net only, but the
+       detailed router also moves neighbouring wires, clock wires among
+       them, whatever their wire type or dont-touch mark.
+     - medium
+     - Corrected. The ECO record gives the nets rerouted and the clock
+       arrivals before and after, and ``frozen`` allows changes on the
+       signal metal and via layers only.
+     - (pending) the 1.3.1 record.
+   * - R34
+     - A metal change cannot add an antenna diode, and a spare gate input
+       reached by a long new wire can break the antenna ratio.
+     - medium
+     - Each cluster carries an unconnected ``sg13g2_antennanp``.
+     - (pending) sign-off's antenna check on 1.3.1.
+   * - R35
+     - Cutting the setup margin of the repair at 6.667 ns from 0.3 to 0.2 ns
+       spends timing room that a metal change needs, since it cannot size
+       or buffer.
+     - medium
+     - Kept at 0.2 ns. The utilization band needs the room, the ECO rounds
+       still close 7.30 ns with a 0.1 ns margin as in 1.2, and a change on
+       ``pclk`` has 20 ns. The build's utilization and slack are recorded.
+     - (pending) the 1.3 build record.
+   * - R36
+     - Later metal revisions were undefined: one built from the release's
+       base would drop the revision before it, or reuse its spare cells.
+     - medium
+     - Metal revisions accumulate on the release's base, which stays the
+       ``frozen`` start, and a spare counts as free only while its inputs
+       are on its tie nets and its outputs open, checked by query.
+     - (pending) the 1.3.1 ECO stage's free-cell count.
+   * - R37
+     - The plan did not say which hand-off views change in a metal revision.
+     - low
+     - The integration notes list them for 1.3.1.
+     - (pending) ``make views`` and ``views-check`` on 1.3.1.
+   * - R38
+     - The clusters had no tie-high cell, and the revision row stood at a
+       typed-in coordinate.
+     - low
+     - One of the three ties is a tie-high, and the revision row is placed
+       from the APB pins found by query.
+     - (pending) the scan shift check on the 1.3 build, which accepts only
+       spare flops whose inputs all come from tie cells.

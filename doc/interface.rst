@@ -179,6 +179,7 @@ offset  register        access  reset value       bits
 0x00C   ``IRQ_ENABLE``  RW      0                 0 enable
 0x010   ``CYCLES``      R       0                 ``[31:0]`` cycle count
 0x014   ``ID``          R       0x52494745        ``[31:0]``
+0x018   ``REVISION``    R       0x00010300        see below
 ======  ==============  ======  ================  ======================
 
 Other offsets read 0 and ignore writes without an error. Bits not listed read
@@ -204,6 +205,22 @@ IRQ               while ``irq`` is high
 START_PENDING     from the accepted START write until its acknowledge returns,
                   including any wait for a HALT or IRQ_CLEAR in flight
 ================  ==========================================================
+
+``REVISION`` tells software which layout it runs on. The base release names
+the layout's base layers, and the metal revision counts the metal-only
+revisions made on them, so a metal revision keeps the base release.
+
+=========  ==============  ===========================================
+bits       field           value
+=========  ==============  ===========================================
+``31:24``  reserved        0
+``23:16``  base major      1 (release 1.3)
+``15:8``   base minor      3 (release 1.3)
+``7:0``    metal revision  0 in release 1.3
+=========  ==============  ===========================================
+
+The base fields are constants of the RTL. Each metal revision bit comes from
+a pair of tie cells in the layout, so a metal-only change can set it.
 
 ``CYCLES`` holds the number of ``clk`` cycles of the last run. The counter
 counts every cycle in which the core's ``running`` flag is set, from the start

@@ -1042,6 +1042,153 @@ inside each macro is seen through its abstract. The integration notes
 (Power) give both rails and the power split.
 
 
+Spare cells and metal changes
+=============================
+
+From release 1.3 on, a functional change after the base layers are fixed is
+made in metal only. The base layout carries clusters of spare cells spread
+over the standard-cell area and a metal revision field, and a later
+revision rewires them on Metal1 to Metal5 and the vias between, with every
+cell, the fill and the power grid left where they are.
+
+Metal revision
+--------------
+
+``REVISION`` (APB 0x018, see the interface document) holds the base release
+as constants from the RTL and a metal revision in its low byte. Each bit of
+the metal revision comes from a ``rigel_tie_pair``, a tie-high cell
+(``sg13g2_tiehi``) and a tie-low cell (``sg13g2_tielo``) of which the bit is
+wired to one. Both cells carry the ``keep`` attribute through synthesis, and
+the floorplan stage marks them and their nets dont-touch before the tie
+fanout repair, which would otherwise replace the driving cell and delete the
+other. The floorplan then places the eight pairs in one row 50 um inside the
+west core edge, at the mean height of the APB pins, each tie-high cell
+abutting its tie-low cell and four free sites between pairs. A metal
+revision moves a bit's net from one output pin of its pair to the other,
+1.92 um away.
+
+Cluster contents
+----------------
+
+Each cluster holds one register and enough gates for a small change of
+logic, such as a new qualifying term, a changed select or a flipped
+polarity:
+
+=================  =====  ==========  ==========================================
+cell               count  area (um2)  use
+=================  =====  ==========  ==========================================
+sg13g2_sdfrbpq_1   1      63.50       a new state bit, the design's own scan
+                                      flop with asynchronous reset
+sg13g2_nand2_1     1      7.26        any function, with the inverters
+sg13g2_nor2_1      1      7.26        any function, with the inverters
+sg13g2_inv_1       2      10.89       polarity
+sg13g2_a21oi_1     1      9.07        an AND-OR term in one cell, the usual form
+                                      of an added enable or qualifier
+sg13g2_mux2_1      1      18.14       a changed select or bypass
+sg13g2_xor2_1      1      14.52       a compare bit or a controlled inversion
+sg13g2_buf_4       1      14.52       a new net that is long or heavily loaded
+sg13g2_antennanp   1      5.44        a diode for a long new net, since a metal
+                                      change cannot add one
+sg13g2_tielo       2      14.52       holds the inputs, at most 8 to a tie
+sg13g2_tiehi       1      7.26        holds the last four inputs, and gives a
+                                      change a constant 1
+total              13     172.37
+=================  =====  ==========  ==========================================
+
+An OAI term is built from the NOR2 and an inverter or by De Morgan on the
+AOI, so only one of the two is kept. The ties follow from Liberty's fanout
+limit of 8, which sign-off checks on every net. The cells stand in two rows,
+the register, the XOR and one tie in the lower, the rest in the upper, so a
+cluster is about 23 um wide and 7.6 um tall.
+
+Placement
+---------
+
+The stage ``3_spare`` runs after placement, before the tree, and saves
+``3_spare.odb``. It finds the macros, the rows and the placed cells by query
+and chooses cluster sites by a greedy cover:
+
+#. The placed cells are binned on a 20 um grid, and every bin should have a
+   cluster within 150 um.
+#. Candidate sites lie on a 30 um grid, in the rows, at least 30 um from
+   every macro, which keeps the halos and the rows of SRAM face cells free,
+   and clear of fixed cells.
+#. The candidate that reaches the most bins not yet reached is taken, as long
+   as it reaches at least two. A bin left alone at the edge of the logic
+   would cost a whole cluster, so a few cells may end a little beyond
+   150 um. The stage reports the farthest.
+#. Extra clusters go where changes are most likely: one at the APB
+   registers by the west edge, one in the front end and two in the
+   register-file fence, each at the free site nearest the middle of its
+   cells (or of the fence) and at least 60 um from any other cluster.
+
+The clusters are placed fixed, and the cells under them move aside in one
+legalization. Gates, ties and tie nets are dont-touch from this stage on.
+The tree builder stops on a dont-touch register (ODB-0370), so the spare
+flops take the mark at the end of the tree stage. Repair, legalization and
+the ECO rounds then leave every spare cell as it stands, and every sign-off
+check judges them as part of the base.
+
+Wiring in the base
+------------------
+
+Every input of a spare cell is tied and every output is left open. The
+spare flop has ``CLK``, ``RESET_B``, ``D``, ``SCD`` and ``SCE`` tied low, so
+it is held in reset with ``Q`` at 0, is never clocked and adds only leakage.
+It is in no scan chain. The scan shift check accepts a flop outside the
+chains only if all five inputs come from tie cells and ``Q`` drives nothing.
+
+To use a spare flop, a metal change connects ``CLK`` to a leaf net of the
+tree that the new register belongs to, ``RESET_B`` to that domain's reset
+net, ``D`` to the new logic, ``SCE`` to ``scan_en``, and splices ``SCD`` and
+``Q`` between two neighbouring flops of the nearest chain. Each of the
+three nets gains a load, and every one of them must stay within the fanout
+limit of 8. A leaf with a free load moves its registers' arrival by a few
+picoseconds. A full leaf must give some sinks to a spare ``sg13g2_buf_4``,
+which delays them by a buffer and changes the tree, and a full reset or
+scan-enable net needs a spare buffer in the same way. The new flop's shift
+path into its chain neighbour must meet hold at the fast corner with no new
+delay cell. The chain grows by one flop, so the scan shift check and the
+views change with it, and sign-off's ``frozen`` check has to list the new
+clock sink as an exception. A change of logic alone costs none of this.
+
+Spare area
+----------
+
+A cluster is 172.4 um2. The goal for utilization, cells and macros over the
+core, is 55 to 57 %. Release 1.2 (``rel12f``) came to 56.56 %, and about 40
+clusters take 6,900 um2 or 0.37 points, which would leave under 0.1 point of
+the band. We therefore take room back from the repair at 6.667 ns:
+placement, the tree stage and global route repair setup with a margin of
+0.2 ns instead of 0.3 ns, which still puts their target 0.83 ns inside the
+137 MHz period. A metal change cannot size or buffer, so the base's slack is
+its only timing room, but the ECO rounds close the layout at 7.30 ns with
+the same 0.1 ns margin as before. The count, area and utilization with and
+without the spare cells of each build are in its run record.
+
+Metal-only change
+-----------------
+
+Metal revisions accumulate on the routed base of their release, which stays
+the start of sign-off's ``frozen`` check. The base is built from the
+release's commit, and each revision's scripted ECO stage applies its own
+change after those before it. The stage names each spare cell it uses,
+disconnects its inputs from their tie net, connects it to the nets of the
+change and moves the changed revision bits to their other tie cell. A spare
+cell counts as free only while all its inputs are on its cluster's tie nets
+and its outputs are open, which the stage checks by query before it uses
+one. It adds, removes, moves and resizes no cell, so timing repair in that
+stage may only use further spare cells and routing. It destroys the wiring
+of the changed nets only and routes them on Metal2 to Metal5, with the cell
+pins on Metal1, keeping the fill cells and the power grid. The detailed
+router may also move wires of neighbouring nets, clock nets among them, so
+the run record gives the nets rerouted and the clock arrivals before and
+after. Sign-off's ``frozen`` check compares the result with the base and
+must find the base layers, placement, ports, pins, pin order, outline and
+clock tree unchanged. Each revision's run record lists the spare cells it
+used, and the integration notes list the views that changed.
+
+
 Clocking plan
 =============
 
@@ -1216,8 +1363,8 @@ Repair and the ECO stage
 ------------------------
 
 Placement, the tree stage and the repair at global route buffer and size for
-setup with a margin of 0.3 ns and for hold with 0.08 ns, on estimated
-parasitics. Setup repair can string long runs of single buffers along one
+setup with a margin of 0.2 ns (0.3 ns up to release 1.2, see `Spare area`_) and for
+hold with 0.08 ns, on estimated parasitics. Setup repair can string long runs of single buffers along one
 path. Placement and the tree stage take such runs out again, but global
 route cannot, because removing a buffer crashes the router while it holds
 the nets. Repair at global route also keeps a 10 % load margin, since

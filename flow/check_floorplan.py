@@ -26,6 +26,17 @@ MACROS = {
 TOLERANCE = 0.01  # um
 
 
+
+def held_spare(inst):
+    """A spare flop of the base layout, whose clock comes from a tie cell."""
+    if not inst.getName().startswith("spare_"):
+        return False
+    net = inst.findITerm("CLK").getNet()
+    if net is None:
+        return False
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName() in ("sg13g2_tielo", "sg13g2_tiehi")
+
 def read_settings(path):
     settings = {}
     for line in path.read_text().splitlines():
@@ -216,7 +227,8 @@ def main():
             bbox = box_um(inst.getBBox(), dbu)
             centre = ((bbox[0] + bbox[2]) / 2, (bbox[1] + bbox[3]) / 2)
             within = fence[0] <= centre[0] < fence[2] and fence[1] <= centre[1] < fence[3]
-            if within and inst.getName() not in members and not inst.getMaster().isFiller():
+            spare = inst.getName().startswith("spare_") and inst.getPlacementStatus() == "FIRM"
+            if within and inst.getName() not in members and not inst.getMaster().isFiller() and not spare:
                 intruders += 1
             if within and inst.getName() in members:
                 member_area += area(bbox)
@@ -247,7 +259,8 @@ def main():
 
     # Scan chains
     chains = int(settings["scan_chains"])
-    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().findMTerm("SCD")}
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if inst.getMaster().findMTerm("SCD") and not held_spare(inst)}
     seen = set()
     lengths = []
     for chain in range(chains):

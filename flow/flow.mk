@@ -26,10 +26,11 @@ define run_stage
 	mv $(2).tmp $(2)
 endef
 
-.PHONY: synth floorplan place cts route eco slew final gds def FORCE
+.PHONY: synth floorplan place spare cts route eco slew final gds def FORCE
 synth: $(RIGEL_BUILD)/1_synth.v
 floorplan: $(RIGEL_BUILD)/2_floorplan.odb
 place: $(RIGEL_BUILD)/3_place.odb
+spare: $(RIGEL_BUILD)/3_spare.odb
 cts: $(RIGEL_BUILD)/4_cts.odb
 route: $(RIGEL_BUILD)/5_route.odb
 eco: $(RIGEL_BUILD)/5_eco.odb
@@ -50,7 +51,9 @@ $(RIGEL_STAMPS)/3_place: $(RIGEL_STAMPS)/2_floorplan FORCE
 	  flow/scripts/capture_placement.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl \
 	  flow/scripts/route_layers.tcl flow/scripts/repair.tcl \
 	  --section "flow/settings.tcl:Routing layers" --section flow/settings.tcl:Placement
-$(RIGEL_STAMPS)/4_cts: $(RIGEL_STAMPS)/3_place FORCE
+$(RIGEL_STAMPS)/3_spare: $(RIGEL_STAMPS)/3_place FORCE
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/spare.tcl --section "flow/settings.tcl:Spare cells"
+$(RIGEL_STAMPS)/4_cts: $(RIGEL_STAMPS)/3_spare FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/regfile_group.tcl flow/scripts/repair.tcl \
 	  --section "flow/settings.tcl:Clock tree"
 $(RIGEL_STAMPS)/5_route: $(RIGEL_STAMPS)/4_cts FORCE
@@ -91,8 +94,13 @@ $(RIGEL_BUILD)/3_place.odb: $(RIGEL_STAMPS)/3_place | $(RIGEL_BUILD)/2_floorplan
 	  openroad -threads $(RIGEL_THREADS) -no_init -no_splash -exit flow/scripts/place_report.tcl \
 	  > $(RIGEL_LOGS)/3_place_report.log 2>&1
 
-$(RIGEL_BUILD)/4_cts.odb: $(RIGEL_STAMPS)/4_cts | $(RIGEL_BUILD)/3_place.odb
-	$(call run_stage,$(RIGEL_BUILD)/3_place.odb,$@,flow/scripts/cts.tcl,4_cts)
+# Spare cell clusters, fixed before the tree so that it and every later stage
+# work around them
+$(RIGEL_BUILD)/3_spare.odb: $(RIGEL_STAMPS)/3_spare | $(RIGEL_BUILD)/3_place.odb
+	$(call run_stage,$(RIGEL_BUILD)/3_place.odb,$@,flow/scripts/spare.tcl,3_spare)
+
+$(RIGEL_BUILD)/4_cts.odb: $(RIGEL_STAMPS)/4_cts | $(RIGEL_BUILD)/3_spare.odb
+	$(call run_stage,$(RIGEL_BUILD)/3_spare.odb,$@,flow/scripts/cts.tcl,4_cts)
 
 $(RIGEL_BUILD)/5_route.odb: $(RIGEL_STAMPS)/5_route | $(RIGEL_BUILD)/4_cts.odb
 	$(call run_stage,$(RIGEL_BUILD)/4_cts.odb,$@,flow/scripts/route.tcl,5_route)

@@ -11,6 +11,11 @@ set sram_pin_halo 10.0
 set sram_halo 10.0
 set program_buffer_gap 15.0
 set bank_channel 120.0
+# Metal revision tie pairs, in a row at the mean height of the APB pins and
+# this far (um) from the west core edge, with free sites between pairs for
+# the router
+set revision_inset 50.0
+set revision_gap_sites 4
 
 # Pins
 set south_pins {fill_* done irq}
@@ -38,7 +43,26 @@ set regfile_aspect 1.3
 set capture_row_fill 0.7
 set capture_line_queue 0
 set read_driver_cell sg13g2_buf_8
-set setup_margin 0.3
+set setup_margin 0.2
+
+# Spare cells
+# Clusters are chosen so that every placed cell is within the reach (um) of
+# one, as long as a new cluster reaches at least spare_least_bins bins of
+# 20 um not yet reached. Extra clusters go where changes are most likely (a
+# module's instance prefix or a region, and a count). Each cluster is two
+# rows, and tie cells hold every input, spare_tie_fanout pins to a tie.
+set spare_reach 150.0
+set spare_least_bins 2
+set spare_grid 30.0
+set spare_clearance 30.0
+set spare_spacing 60.0
+set spare_extra {u_control.u_apb_regs. 1 u_frontend. 1 regfile 2}
+set spare_rows {
+  {sg13g2_sdfrbpq_1 sg13g2_xor2_1}
+  {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_buf_4 sg13g2_antennanp}
+}
+set spare_ties {sg13g2_tielo sg13g2_tielo sg13g2_tiehi}
+set spare_tie_fanout 8
 
 # Clock tree
 set cts_buffer sg13g2_buf_8

@@ -38,7 +38,11 @@ module rigel_apb_regs (
   import rigel_pkg::APB_IRQ_ENABLE;
   import rigel_pkg::APB_CYCLES;
   import rigel_pkg::APB_ID;
+  import rigel_pkg::APB_REVISION;
   import rigel_pkg::RIGEL_ID;
+  import rigel_pkg::BASE_MAJOR;
+  import rigel_pkg::BASE_MINOR;
+  import rigel_pkg::METAL_REVISION;
 
   logic        core_active;
   logic        running_synced;
@@ -63,6 +67,7 @@ module rigel_apb_regs (
   logic [9:0]  start_pc;
   logic        irq_enable;
   logic [31:0] read_data;
+  logic [7:0]  metal_revision;
 
   // Core status
   // These synchronizers have no reset, so a presetn pulse alone leaves the
@@ -189,6 +194,15 @@ module rigel_apb_regs (
     end
   end
 
+  // Metal revision
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_metal_revision
+    rigel_tie_pair #(
+      .VALUE(METAL_REVISION[bit_index])
+    ) u_tie_pair (
+      .value(metal_revision[bit_index])
+    );
+  end
+
   // Read mux
   // CYCLES is taken from the clk domain only while the synchronized done is
   // high and no START is pending, because the counter is still then.
@@ -215,6 +229,9 @@ module rigel_apb_regs (
       end
       APB_ID: begin
         read_data = RIGEL_ID;
+      end
+      APB_REVISION: begin
+        read_data = {8'h00, BASE_MAJOR, BASE_MINOR, metal_revision};
       end
       default: begin
       end

@@ -51,7 +51,14 @@ package rigel_pkg;
   localparam logic [11:0] APB_IRQ_ENABLE = 12'h00C;
   localparam logic [11:0] APB_CYCLES = 12'h010;
   localparam logic [11:0] APB_ID = 12'h014;
+  localparam logic [11:0] APB_REVISION = 12'h018;
   localparam logic [31:0] RIGEL_ID = 32'h52494745;
+
+  // Release of the base layers (major, minor) and the metal revision on them.
+  // The metal revision is set by tie cells in the layout, one pair per bit.
+  localparam logic [7:0] BASE_MAJOR = 8'd1;
+  localparam logic [7:0] BASE_MINOR = 8'd3;
+  localparam logic [7:0] METAL_REVISION = 8'd0;
 
   // Bundle length in words, less one
   function automatic logic [1:0] template_length(input logic [3:0] code);

@@ -85,6 +85,19 @@ def stray_ties(netlist, chain, end_nets):
     return ties
 
 
+def held_spare(netlist, instance):
+    """A spare flop of the base layout: every input held by a tie cell and its output open."""
+    if not instance.display_name().startswith("spare_"):
+        return False
+    for pin in ("CLK", "RESET_B", "D", "SCD", "SCE"):
+        net = netlist.single_net(instance, pin)
+        drivers = netlist.drivers.get(net, []) if net is not None else []
+        if len(drivers) != 1 or not TIE_CELL.match(drivers[0][0].cell):
+            return False
+    output = netlist.single_net(instance, "Q")
+    return output is None or not netlist.loads.get(output)
+
+
 def check_structure(netlist):
     if not any(netlist.is_scan_flop(instance) for instance in netlist.instances):
         raise NetlistError("netlist holds no scan flops")
@@ -100,10 +113,12 @@ def check_structure(netlist):
     if len(chained) != sum(len(flops) for flops, _ in chains):
         raise NetlistError("a flop appears in more than one chain")
     outside = [instance for instance in netlist.instances if netlist.is_flop(instance) and id(instance) not in chained]
+    spares = [instance for instance in outside if held_spare(netlist, instance)]
+    outside = [instance for instance in outside if not held_spare(netlist, instance)]
     if outside:
         names = ", ".join(instance.display_name() for instance in outside[:5])
         raise NetlistError(f"{len(outside)} flops are in no chain, for example {names}")
-    return chains, ties
+    return chains, ties, spares
 
 
 def simulate(netlist, chains, ties, work):
@@ -159,7 +174,7 @@ def main():
 
     try:
         netlist = Netlist(arguments.netlist)
-        chains, ties = check_structure(netlist)
+        chains, ties, spares = check_structure(netlist)
     except NetlistError as error:
         print(f"scan_shift_sim: FAIL {error}")
         return 1
@@ -172,6 +187,8 @@ def main():
     for tie, port in ties:
         print(f"note: tie cell {tie.display_name()} ({tie.cell}) also drives {port}, "
               "so it is left out of the chain and of the simulation")
+    if spares:
+        print(f"note: {len(spares)} spare flops, held by tie cells, are in no chain")
     if min(lengths) == 0 or max(lengths) - min(lengths) > 1:
         print(f"scan_shift_sim: FAIL chains unbalanced, lengths {min(lengths)} to {max(lengths)}")
         return 1

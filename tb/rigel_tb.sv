@@ -29,6 +29,7 @@ module rigel_tb;
   localparam logic [7:0] K_BG_DRAIN_READ = 8'h16;
   localparam logic [7:0] K_HELD_PAIR = 8'h17;
   localparam logic [7:0] K_BG_HELD_PAIR = 8'h18;
+  localparam logic [7:0] K_REVISION = 8'h19;
   localparam logic [7:0] K_END = 8'hFF;
 
   localparam logic [11:0] CTRL = 12'h000;
@@ -37,7 +38,10 @@ module rigel_tb;
   localparam logic [11:0] IRQ_ENABLE = 12'h00C;
   localparam logic [11:0] CYCLES = 12'h010;
   localparam logic [11:0] ID = 12'h014;
+  localparam logic [11:0] REVISION = 12'h018;
   localparam logic [31:0] RIGEL_ID = 32'h52494745;
+  localparam logic [31:0] RIGEL_REVISION = {8'h00, rigel_pkg::BASE_MAJOR, rigel_pkg::BASE_MINOR,
+                                            rigel_pkg::METAL_REVISION};
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -680,6 +684,7 @@ module rigel_tb;
     apb_write(CTRL, 32'h1, 4'hF, 1'b1);
     apb_write(CTRL, 32'h2, 4'hF, 1'b1);
     apb_expect(ID, RIGEL_ID, 32'hFFFFFFFF);
+    apb_expect(REVISION, RIGEL_REVISION, 32'hFFFFFFFF);
     apb_write(START_PC, 32'h123, 4'hF, 1'b0);
     apb_expect(START_PC, 32'h123, 32'h3FF);
     wait_clk(length);
@@ -1016,6 +1021,19 @@ module rigel_tb;
           if (error !== aux[8] || ((value ^ data[31:0]) & mask[31:0]) != 0) begin
             fail($sformatf("APB read of 0x%03h gave 0x%08h pslverr %b, expected 0x%08h under 0x%08h",
                            address, value, error, data[31:0], mask[31:0]));
+          end
+        end
+        // The whole value comes from rigel_pkg, so that a new metal revision needs no new
+        // records, and the record holds the base release as a literal to catch a wrong package.
+        K_REVISION: begin
+          logic [31:0] value;
+          apb_read(address[11:0], value);
+          if (value !== RIGEL_REVISION) begin
+            fail($sformatf("REVISION read 0x%08h, rigel_pkg gives 0x%08h", value, RIGEL_REVISION));
+          end
+          if (((value ^ data[31:0]) & mask[31:0]) != 0) begin
+            fail($sformatf("REVISION read 0x%08h, expected 0x%08h under 0x%08h", value, data[31:0],
+                           mask[31:0]));
           end
         end
         K_STEP: begin

@@ -65,6 +65,8 @@ $readmemh. Lines starting with // are comments.
     0x18  BG_HELD_PAIR    the same pair queued for the next run, where the second
                           response must come exactly aux[15:8] cycles later than
                           the idle figure
+    0x19  REVISION        APB read of address, compared whole with the value that
+                          rigel_pkg gives and with data[31:0] under mask[31:0]
     0xFF  END
 
 Procedures of STEP (data[15:0] is a delay in clock cycles from the START write):
@@ -110,11 +112,13 @@ KIND = {
     "SYNC": 0x0A, "CONFIG": 0x0B, "PREFIX": 0x0C, "PREFIX_CHECK": 0x0D,
     "APB_WRITE": 0x0E, "APB_READ": 0x0F, "STEP": 0x10, "START": 0x11,
     "WAIT_DONE": 0x12, "IDLE": 0x13, "PORTS": 0x14, "HOLD": 0x15, "BG_DRAIN_READ": 0x16,
-    "HELD_PAIR": 0x17, "BG_HELD_PAIR": 0x18, "END": 0xFF,
+    "HELD_PAIR": 0x17, "BG_HELD_PAIR": 0x18, "REVISION": 0x19, "END": 0xFF,
 }
 
 CTRL, STATUS, START_PC, IRQ_ENABLE, CYCLES, ID = 0x000, 0x004, 0x008, 0x00C, 0x010, 0x014
+REVISION = 0x018
 RIGEL_ID = 0x52494745
+BASE_RELEASE = 0x00010300
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
 
@@ -365,6 +369,9 @@ class Bench:
 
     def apb_read(self, offset, value, mask=MASK32, error=0):
         self.record("APB_READ", offset, aux=error << 8, data=value, mask=mask)
+
+    def revision_read(self):
+        self.record("REVISION", REVISION, data=BASE_RELEASE, mask=0xFFFFFF00)
 
 
 def fields_text(fields):
@@ -766,6 +773,7 @@ def case_apb():
 
     # registers after reset, strobes, read-only and unused offsets
     bench.apb_read(ID, RIGEL_ID)
+    bench.revision_read()
     bench.apb_read(STATUS, 0, 0x1F)
     bench.apb_read(CTRL, 0)
     bench.apb_read(START_PC, 0)
@@ -788,7 +796,10 @@ def case_apb():
         bench.apb_write(offset, 0xFFFFFFFF)
     bench.apb_read(ID, RIGEL_ID)
     bench.apb_read(STATUS, 0, 0x1F)
-    for offset in (0x018, 0x100, 0xFFC):
+    for value in (0xFFFFFFFF, 0x00000000):
+        bench.apb_write(REVISION, value)
+        bench.revision_read()
+    for offset in (0x019, 0x01A, 0x01B, 0x01C, 0x100, 0xFFC):
         bench.apb_write(offset, 0xFFFFFFFF)
         bench.apb_read(offset, 0)
     bench.apb_read(START_PC, 0x155)
@@ -856,6 +867,7 @@ def case_apb():
     # APB on clk in scan_mode, where presetn reaches the registers without its synchronizer
     bench.record("STEP", aux=7, data=0b01)
     bench.apb_read(ID, RIGEL_ID)
+    bench.revision_read()
     bench.apb_write(START_PC, 0x2B5)
     bench.apb_write(IRQ_ENABLE, 1)
     bench.apb_read(START_PC, 0x2B5)

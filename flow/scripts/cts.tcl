@@ -145,7 +145,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "sg13g2_slgcp_1"} {
     lappend tree_roots [[$inst findITerm GCLK] getNet]
-  } elseif {[string match sg13g2_mux2_* $master] && [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
+  } elseif {[string match sg13g2_mux2_* $master] && [[$inst findITerm X] getNet] ne "NULL"
+      && [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
     lappend tree_roots [[$inst findITerm X] getNet]
   }
 }
@@ -590,7 +591,8 @@ report_tns
 set tree_roots [list clk [[$block findBTerm clk] getNet]]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_mux2_* $master] && [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
+  if {[string match sg13g2_mux2_* $master] && [[$inst findITerm X] getNet] ne "NULL"
+      && [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
     lappend tree_roots pclk [[$inst findITerm X] getNet]
   }
 }
@@ -654,4 +656,11 @@ foreach row [lrange $tree_rows 0 4] {
   lassign $row tree count worst sink driver
   puts [format "leaf distance %.1f um on %s: %s" $worst $tree $sink]
 }
+# Spare flops take their dont-touch mark now that the tree is built
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    $inst setDoNotTouch true
+  }
+}
+
 write_db $::env(STAGE_OUTPUT)

@@ -3,6 +3,32 @@
 source [file join [file dirname [info script]] load.tcl]
 set block [ord::get_db_block]
 
+# Metal revision tie pairs
+# Each revision bit has a tie-high and a tie-low cell, and a metal-only
+# revision moves the bit's wire from one to the other. The pairs are marked
+# dont-touch here, ahead of the tie fanout repair, which would otherwise
+# replace the cell that drives the bit and delete the one that drives nothing.
+set revision_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {g_metal_revision\\?\[([0-9]+)\\?\]\.u_tie_pair\.u_(high|low)$} [$inst getName] -> bit side]} {
+    dict set revision_cells $bit $side $inst
+  }
+}
+if {[dict size $revision_cells] != 8} {
+  error "found [dict size $revision_cells] metal revision tie pairs, expected 8"
+}
+dict for {bit pair} $revision_cells {
+  foreach side {high low} {
+    set inst [dict get $pair $side]
+    $inst setDoNotTouch true
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch true
+      }
+    }
+  }
+}
+
 # Synthesis leaves one tie cell for all constant pins (over a thousand
 # RESET_B pins of flops without reset), which breaks the fanout limit of 8.
 # Each load gets its own tie before the buffers go, as a tie may drive them.
@@ -105,10 +131,52 @@ set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$side_botto
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$side_bottom-$side_top
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
+# Metal revision pairs in one row by the APB pins, each tie-high cell
+# abutting its tie-low cell. Placement, repair and the grid's connection
+# skip dont-touch cells, so the mark comes off for the grid and goes back.
+set pin_heights {}
+foreach bterm [$block getBTerms] {
+  if {![string match apb_* [$bterm getName]]} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  lappend pin_heights [ord::dbu_to_microns $pin_y]
+}
+set revision_x [expr {$core_left + $revision_inset}]
+set revision_y [expr {[tcl::mathop::+ {*}$pin_heights] / [llength $pin_heights]}]
+set revision_row "NULL"
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[ord::microns_to_dbu $revision_y] >= [$box yMin] && [ord::microns_to_dbu $revision_y] < [$box yMax]} {
+    set revision_row $row
+  }
+}
+if {$revision_row eq "NULL"} {
+  error "no row at y = $revision_y um for the metal revision pairs"
+}
+set site_dbu [[$revision_row getSite] getWidth]
+set x [expr {[[$revision_row getBBox] xMin] + int(ceil(([ord::microns_to_dbu $revision_x] - [[$revision_row getBBox] xMin]) / double($site_dbu))) * $site_dbu}]
+set y [[$revision_row getBBox] yMin]
+for {set bit 0} {$bit < 8} {incr bit} {
+  foreach side {high low} {
+    set inst [dict get $revision_cells $bit $side]
+    $inst setDoNotTouch false
+    $inst setOrient [$revision_row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  set x [expr {$x + $revision_gap_sites * $site_dbu}]
+}
+
 # Scan flops go in before the grid, which they crash on this PDK
 set_dft_config -max_chains $scan_chains -clock_mixing clock_mix
 scan_replace
 
 source [file join [file dirname [info script]] grid.tcl]
+
+dict for {bit pair} $revision_cells {
+  foreach side {high low} {
+    [dict get $pair $side] setDoNotTouch true
+  }
+}
 
 write_db $::env(STAGE_OUTPUT)
