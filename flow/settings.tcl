@@ -43,7 +43,7 @@ set regfile_aspect 1.3
 set capture_row_fill 0.7
 set capture_line_queue 0
 set read_driver_cell sg13g2_buf_8
-set setup_margin 0.2
+set setup_margin 0.0
 
 # Spare cells
 # Clusters are chosen so that every placed cell is within the reach (um) of
