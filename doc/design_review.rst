@@ -444,13 +444,14 @@ first build with spare cells. Entries marked (pending) wait for the release
      - Each cluster carries an unconnected ``sg13g2_antennanp``.
      - (pending) sign-off's antenna check on 1.3.1.
    * - R35
-     - Cutting the setup margin of the repair at 6.667 ns from 0.3 to 0.2 ns
+     - Cutting the setup margin of the repair at 6.667 ns from 0.3 ns
        spends timing room that a metal change needs, since it cannot size
        or buffer.
      - medium
-     - Kept at 0.2 ns. The utilization band needs the room, the ECO rounds
-       still close 7.30 ns with a 0.1 ns margin as in 1.2, and a change on
-       ``pclk`` has 20 ns. The build's utilization and slack are recorded.
+     - Cut further, to no margin, because 0.2 ns still headed past 57 %
+       (``rel13``, 56.19 % after the tree). The ECO rounds still close
+       7.30 ns with a 0.1 ns margin as in 1.2, and a change on ``pclk`` has
+       20 ns. The build's utilization and slack are recorded.
      - (pending) the 1.3 build record.
    * - R36
      - Later metal revisions were undefined: one built from the release's

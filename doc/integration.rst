@@ -346,6 +346,27 @@ are tied off inside the block, and memory test runs through the fill port,
 which reads and writes all six macros (address map in the interface notes).
 
 
+Revisions and spare cells
+=========================
+
+From release 1.3 on, ``REVISION`` (APB 0x018) tells the chip which layout it
+holds. Its bits 23:8 give the base release (0x0103 for 1.3), and bits 7:0
+the metal revision on that base, so software reads 0x00010300 on release
+1.3. A metal revision keeps the base bytes and changes only the low byte,
+which comes from eight tie-cell pairs in a row 50 um inside the west core
+edge, level with the APB pins.
+
+The base layout carries 43 clusters of spare cells (``spare_NN_*``), each a
+scan flop with asynchronous reset, NAND2, NOR2, two inverters, AOI21, MUX2,
+XOR2, a buffer of drive 4 and an antenna diode, with their inputs on two
+tie-low and one tie-high cell and their outputs open. The spare flops are
+held in reset, unclocked and in no scan chain. The clusters and their
+places are listed by the spare stage (``build/rigel/reports/3_spare.txt``)
+and drawn in ``runs/rel13b-spares.png``. A functional change in metal only
+rewires them on Metal1 to Metal5, and the specification (Spare cells and
+metal changes) says what a change that needs a register costs.
+
+
 What was run
 ============
 

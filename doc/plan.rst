@@ -1158,13 +1158,17 @@ Spare area
 A cluster is 172.4 um2. The goal for utilization, cells and macros over the
 core, is 55 to 57 %. Release 1.2 (``rel12f``) came to 56.56 %, and about 40
 clusters take 6,900 um2 or 0.37 points, which would leave under 0.1 point of
-the band. We therefore take room back from the repair at 6.667 ns:
-placement, the tree stage and global route repair setup with a margin of
-0.2 ns instead of 0.3 ns, which still puts their target 0.83 ns inside the
-137 MHz period. A metal change cannot size or buffer, so the base's slack is
-its only timing room, but the ECO rounds close the layout at 7.30 ns with
-the same 0.1 ns margin as before. The count, area and utilization with and
-without the spare cells of each build are in its run record.
+the band. We therefore take room back from the repair at 6.667 ns, which
+placement, the tree stage and global route now run with no setup margin
+instead of 0.3 ns. With a margin of 0.2 ns (``rel13``) the block stood at
+56.19 % after the tree, against 55.72 % in 1.2, on its way past 57 %. With
+no margin (``rel13b``) placement came to 52.00 % without the spare cells
+and 52.40 % with them, against 52.55 % and 52.95 % at 0.2 ns. The repair's
+target stays 0.63 ns inside the 137 MHz period, and the ECO rounds close the
+layout at 7.30 ns with the same 0.1 ns margin as before. A metal change
+cannot size or buffer, so the base's slack is its only timing room. The
+count, area and utilization with and without the spare cells of each build
+are in its run record.
 
 Metal-only change
 -----------------
@@ -1363,7 +1367,7 @@ Repair and the ECO stage
 ------------------------
 
 Placement, the tree stage and the repair at global route buffer and size for
-setup with a margin of 0.2 ns (0.3 ns up to release 1.2, see `Spare area`_) and for
+setup with no margin (0.3 ns up to release 1.2, see `Spare area`_) and for
 hold with 0.08 ns, on estimated parasitics. Setup repair can string long runs of single buffers along one
 path. Placement and the tree stage take such runs out again, but global
 route cannot, because removing a buffer crashes the router while it holds
