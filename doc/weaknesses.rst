@@ -2,7 +2,7 @@
 Known weaknesses
 ==================
 
-Release 1.2 signs off at 137 MHz, but some parts of the design, its proofs
+Release 1.3 signs off at 137 MHz, but some parts of the design, its proofs
 and the flow are weaker than the verdict suggests. Each point below names
 the run that shows it.
 
@@ -41,6 +41,30 @@ seed, and ``scripts/random_start_sim.py --reset-edge`` passes all 220 runs.
 
 The three assertion blocks added in bd21d87 repeat the same reset-seen flag
 in ``rigel_bank_port``, ``rigel_ls_request`` and ``rigel_load_queue``.
+
+
+Spare cells
+===========
+
+The greedy cover stops once a new cluster would reach fewer than two bins
+of placed logic, so 102 cells at the edges of the logic are 150 to 162.7 um
+from the nearest cluster (``rel13b``).
+
+The clusters hold no delay cell. A spare flop joined to a scan chain adds a
+shift path that must meet hold at the fast corner without one, and a full
+clock leaf, reset net or ``scan_en`` net needs a spare buffer. No change
+with a register has been tried on the layout.
+
+With no setup margin in the repair at 6.667 ns, the trial placement of
+``rel13b`` read -0.413 ns at 6.667 ns, over the 5 % gate of the 150 MHz
+grade. It reads positive at 7.30 ns, and the ECO rounds closed the block
+with +0.444 ns.
+
+The spreads of 1.3 have margin at both corners (47 ps slow and 22 ps fast
+in ``rel13b``) with the tree scripts of 1.2. The late end moved to
+``u_mac0``'s E3 destination registers, and a new layout can lose the margin
+again. The mean arrival rose by 0.2 ns, and the SRAM clock lead with it, to
+1.03 to 1.24 ns at the slow corner.
 
 
 Timing closure

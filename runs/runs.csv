@@ -84,3 +84,5 @@ rel12f,ad9fec0,"routed at 6.667 ns, ECO at 7.30 ns; signoff --record of both gra
 rel12f-slew,e4e9431,"rel12f with the clock-slew stage; signoff --record of both grades (rigel SIGNOFF PASS at 7.30 ns; rigel_150 setup -0.441 ns at 6.667 ns)",0.192,0.192,0.000,0.031,0,0,661677
 release-1.2b,55c8629,"make -j2 signoff on the rel12f build in its clean clone (rigel SIGNOFF PASS, --release PASS; rigel_150 SIGNOFF OPEN on setup; tagged v1.2)",0.192,0.192,0.000,0.031,0,0,661677
 release-1.2c,20a4a30,"make -j2 signoff from a clean clone in one go, 170 minutes (rigel SIGNOFF PASS; rigel_150 SIGNOFF OPEN on setup; setup, hold, power and clk spreads as release-1.2b)",,0.192,,0.031,,,
+rel13,16d5591,"clean clone; spare stage and REVISION, repair margin 0.2 ns; stopped in routing at 56.19% utilization after the tree",,,,,,,
+rel13b,1e2f46b,"clean clone; repair margin 0 ns; signoff --record of both grades at d7a1025 (rigel SIGNOFF PASS; rigel_150 setup -0.189 ns at 6.667 ns)",0.450,0.444,0.000,0.021,0,0,655548

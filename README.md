@@ -2,45 +2,46 @@
 
 Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened as one flat block (`rigel`) on IHP SG13G2 at 137 MHz (7.30 ns), with a 150 MHz grade (6.667 ns) on the same layout from release 1.2. It fetches 128-bit lines from a program buffer of two 256x64 SRAMs, aligns bundles of one to five 24-bit syllables and issues them to two load/store slots and two MAC slots (`MAC_SLOTS = 2`). A flop register file of 16 x 32 bits with eight read and five write ports and full bypass feeds the slots. Each MAC slot has two 16x16 lanes with two 40-bit accumulators each. Samples and coefficients sit in four 256x32 SRAMs, and a 64-bit fill port and an APB slave connect the block to the chip.
 
-**Status: releases 1.0, 1.1 and 1.2 are signed off at 137 MHz. The 150 MHz grade of 1.2 is not signed off.** Release 1.2 is commit 55c8629 (tag `v1.2`), one layout judged by `signoff/rigel.toml` at 137 MHz and by `signoff/rigel_150.toml` at 150 MHz. Its release run `release-1.2b` gave SIGNOFF PASS on `rigel`, and `--release` passed. `rigel_150` gave SIGNOFF OPEN because its setup at the slow corner misses by 0.441 ns on 70 endpoints. The rebuild `release-1.2c`, one `make -j2 signoff` from a clean clone of 20a4a30 (55c8629 plus run records), gave the same verdicts, the same setup, hold, power and spread figures, and the same slack at the start of each ECO round. Release 1.1 is commit 16506da (tag `v1.1`) and release 1.0 commit 6de8fcf (tag `v1.0`). To rebuild a release, check out its tag and run `make signoff`.
+**Status: releases 1.0 to 1.3 are signed off at 137 MHz. The 150 MHz grade is not signed off.** Release 1.3 adds the `REVISION` register and 43 clusters of spare cells to the layout of 1.2's RTL, so that later changes can be made in metal only. Its build `rel13b` gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`) and SIGNOFF OPEN on `rigel_150` (`signoff/rigel_150.toml`), whose setup at the slow corner misses by 0.189 ns on 19 endpoints. The release run of 1.3 and its tag follow in `runs/release-1.3.rst`. Release 1.2 is commit 55c8629 (tag `v1.2`), release 1.1 commit 16506da (tag `v1.1`) and release 1.0 commit 6de8fcf (tag `v1.0`). To rebuild a release, check out its tag and run `make signoff`.
 
-Release 1.2 restructures the register-file read and write paths, the E3 extraction and the aligner's template path, and `make equiv-check` proves each changed unit equal to release 1.1. Placement, the tree and routing aim at 6.667 ns, and the ECO rounds close 7.30 ns, because at 6.667 ns they diverged.
+Placement, the tree and routing aim at 6.667 ns, and the ECO rounds close 7.30 ns, because at 6.667 ns they diverged. From 1.3 on the repair at 6.667 ns has no setup margin, which makes room for the spare cells in the utilization band.
 
 Open work:
 
-- The 150 MHz setup stands in `signoff/pending` after three attempts. The aligner's release select into the loop unit, the register-file write hits and the line-queue head select limit it.
-- Release 1.3 adds a REVISION register at APB 0x018 and spare cells, and is in progress.
+- The 150 MHz setup stands in `signoff/pending` after three attempts. The register-file write hits limit it in 1.3.
+- Release 1.3.1, a metal-only change on the 1.3 layout, is in progress.
 
 Known weaknesses of the design, the flow and the equivalence proofs (with their assumptions), each with the run that shows it, are listed in *Known weaknesses* in `doc/`.
 
-![Release 1.2, build rel12f, units coloured by module](runs/rel12f.png)
+![Release 1.3, build rel13b, units coloured by module](runs/rel13b.png)
 
 ## Targets and results
 
-Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`). Figures for the 150 MHz grade of 1.2 are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
+Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`), and for 1.3 the sign-off of its build `rel13b` (`runs/rel13b.rst`). Figures for the 150 MHz grade are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
 
-| target | specification | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|---|
-| setup, slow corner | >= 0 at 7.30 ns (6.667 ns) | +0.139 ns | +0.107 ns | +0.192 ns (-0.441 ns, open) |
-| placed trial design | WNS within 5% of the period | -0.192 ns (`place-7`) | -0.078 ns | (-0.063 ns, `rel12d`) |
-| hold, every mode and corner | >= 0 | +0.019 ns | +0.039 ns | +0.031 ns |
-| `clk` spread, slow / fast | at most 0.40 / 0.20 ns from 1.1 | 2.249 / 0.894 ns | 0.393 / 0.183 ns | 0.361 / 0.199 ns |
-| hold buffers | near 1.1's count | 1,728 | 633 | 559 |
-| scan shift at 40 ns, eight chains | balanced within one flop | +1.130 ns, 497 to 498 flops | +1.232 ns | +1.772 ns (+1.139 ns), 529 to 530 flops |
-| APB clock, 20 ns, asynchronous | crossings within one core period | met | met | met |
-| port budgets | fill 2.9, done and irq 3.7, APB 9 ns | met | met | met |
-| clock slew, typical corner | 150 ps | met | met | 131 ps |
-| loads and slews | Liberty limits | met | met | met |
-| outline | about 1.5:1, long side south, frozen | core 1,664 x 1,111 um (1.50:1) | the same | the same |
-| utilization | 55 to 57% | 56.8% | 55.2% | 56.6% |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met |
-| static IR drop per rail | 2% | 0.110% | 0.180% | 0.160% (0.175%) |
-| DRC, LVS | no marker, no error | met | met | met |
-| throughput, FIR loop | 4.0 MACs a cycle | 4.00 | 4.00 | 4.00 |
-| `regfile` path group, slack | own path group | reported | reported | +1.916 ns (+1.283 ns) |
-| global-route overflow over the register file | none | 0 | 0 | 0 |
-| logic cells | about 32,000 | 30,025 | 30,025 | 29,633 |
-| power on the workload | no limit | 26.6 mW | 25.2 mW | 27.8 mW (30.4 mW) |
+| target | specification | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|---|
+| setup, slow corner | >= 0 at 7.30 ns (6.667 ns) | +0.139 ns | +0.107 ns | +0.192 ns (-0.441 ns, open) | +0.444 ns (-0.189 ns, open) |
+| placed trial design | WNS within 5% of the period | -0.192 ns (`place-7`) | -0.078 ns | (-0.063 ns, `rel12d`) | (-0.413 ns, missed) |
+| hold, every mode and corner | >= 0 | +0.019 ns | +0.039 ns | +0.031 ns | +0.021 ns |
+| `clk` spread, slow / fast | at most 0.40 / 0.20 ns from 1.1 | 2.249 / 0.894 ns | 0.393 / 0.183 ns | 0.361 / 0.199 ns | 0.353 / 0.178 ns |
+| hold buffers | near 1.1's count | 1,728 | 633 | 559 | 420 |
+| scan shift at 40 ns, eight chains | balanced within one flop | +1.130 ns, 497 to 498 flops | +1.232 ns | +1.772 ns (+1.139 ns), 529 to 530 flops | +1.503 ns (+0.870 ns) |
+| APB clock, 20 ns, asynchronous | crossings within one core period | met | met | met | met |
+| port budgets | fill 2.9, done and irq 3.7, APB 9 ns | met | met | met | met |
+| clock slew, typical corner | 150 ps | met | met | 131 ps | 99 ps |
+| loads and slews | Liberty limits | met | met | met | met |
+| outline | about 1.5:1, long side south, frozen | core 1,664 x 1,111 um (1.50:1) | the same | the same | the same |
+| utilization | 55 to 57% | 56.8% | 55.2% | 56.6% | 56.2% (55.8% without spare cells) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met | met |
+| static IR drop per rail | 2% | 0.110% | 0.180% | 0.160% (0.175%) | 0.150% (0.164%) |
+| DRC, LVS | no marker, no error | met | met | met | met |
+| throughput, FIR loop | 4.0 MACs a cycle | 4.00 | 4.00 | 4.00 | 4.00 |
+| `regfile` path group, slack | own path group | reported | reported | +1.916 ns (+1.283 ns) | +2.051 ns (+1.418 ns) |
+| global-route overflow over the register file | none | 0 | 0 | 0 | 0 |
+| logic cells | about 32,000 | 30,025 | 30,025 | 29,633 | 29,601 |
+| power on the workload | no limit | 26.6 mW | 25.2 mW | 27.8 mW (30.4 mW) | 27.0 mW (29.5 mW) |
+| spare cells | clusters within about 150 um of every cell | none | none | none | 43 clusters, 559 cells, 7,412 um2, farthest cell 162.7 um |
 
 The clock-tree history of 1.1, the timing closure of 1.0 and the RTL freeze are in `runs/history.rst`.
 
