@@ -4,6 +4,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/rigel.toml
 
+# Release 1.3.1 is a metal revision of release 1.3
+METAL_BASE_COMMIT = BASE_COMMIT_TO_FILL
+METAL_CHANGE = flow/eco/rel131.tcl
+
 include flow/flow.mk
 
 .PHONY: all model-test cases cases-check bench ci early floorplan-check scan-check four-state equiv-check signoff clean
@@ -53,7 +57,7 @@ ci: model-test cases-check bench equiv-check early floorplan-check
 # Full rebuild and sign-off of both speed grades on the one build
 GRADES = rigel rigel_150
 .PHONY: $(addprefix signoff-,$(GRADES))
-$(addprefix signoff-,$(GRADES)): signoff-%: gds views
+$(addprefix signoff-,$(GRADES)): signoff-%: gds views synth
 	signoff run signoff/$*.toml
 
 signoff: $(addprefix signoff-,$(GRADES))

@@ -179,10 +179,11 @@ offset  register        access  reset value       bits
 0x00C   ``IRQ_ENABLE``  RW      0                 0 enable
 0x010   ``CYCLES``      R       0                 ``[31:0]`` cycle count
 0x014   ``ID``          R       0x52494745        ``[31:0]``
-0x018   ``REVISION``    R       0x00010300        see below
+0x018   ``REVISION``    R       0x00010301        see below
 ======  ==============  ======  ================  ======================
 
-Other offsets read 0 and ignore writes without an error. Bits not listed read
+Other offsets read 0 and ignore writes without an error, unaligned
+addresses near a register among them. Bits not listed read
 0. Writing 1 to a ``CTRL`` bit acts once, and writing 0 does nothing. The
 byte strobes apply to every writable register. ``apb_pstrb[0]`` enables the
 three ``CTRL`` command bits, ``START_PC[7:0]`` and ``IRQ_ENABLE``, and
@@ -216,7 +217,7 @@ bits       field           value
 ``31:24``  reserved        0
 ``23:16``  base major      1 (release 1.3)
 ``15:8``   base minor      3 (release 1.3)
-``7:0``    metal revision  0 in release 1.3
+``7:0``    metal revision  0 in release 1.3, 1 in release 1.3.1
 =========  ==============  ===========================================
 
 The base fields are constants of the RTL. Each metal revision bit comes from
@@ -235,7 +236,9 @@ Errors
 ``apb_pslverr`` is high, and the write is ignored, for:
 
 * START or HALT while CORE_RESET is set,
-* START while RUNNING or START_PENDING is set.
+* START while RUNNING or START_PENDING is set,
+* any write to ``STATUS``, ``CYCLES``, ``ID`` or ``REVISION``, whatever its
+  strobes.
 
 Such a write is ignored whole, so no command bit in it acts. A HALT while the
 core is stopped is ignored without an error.

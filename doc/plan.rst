@@ -1193,6 +1193,41 @@ clock tree unchanged. Each revision's run record lists the spare cells it
 used, and the integration notes list the views that changed.
 
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is the first metal revision of the 1.3 base. Writes to
+``STATUS``, ``CYCLES``, ``ID`` and ``REVISION`` answer with ``apb_pslverr``,
+and the metal revision reads 1. The error flop's next state becomes
+``write_error`` or ``read_only_write``. The two never hold together, because
+``write_error`` needs the ``CTRL`` address, so one XOR of them serves as the
+OR. ``read_only_write`` is ``respond`` and ``apb_pwrite`` and one of the four
+addresses, and the addresses come from products that the read mux already
+has: ``!paddr[3:0]``, ``!paddr[7:5]``, ``!paddr[11:8]``, the ``ID`` or
+``REVISION`` select and the inverted ``STATUS`` select. The ``CYCLES``
+select is gated by DONE in the read mux, so it is built again.
+
+====================  ==================================================  ================================
+spare cell            function                                            output
+====================  ==================================================  ================================
+``spare_29_nand2_0``  ``!(!paddr[3:0] & paddr[4])``                       ``eco_cycles_high_n``
+``spare_25_nand2_0``  ``!(!paddr[7:5] & !paddr[11:8])``                   ``eco_cycles_low_n``
+``spare_29_nor2_0``   ``CYCLES`` select                                   ``eco_cycles``
+``spare_25_nor2_0``   neither ``ID``, ``REVISION`` nor ``CYCLES``         ``eco_not_id_revision_cycles``
+``spare_29_a21oi_0``  one of the four read-only addresses                 ``eco_read_only``
+``spare_29_inv_0``    ``!apb_pwrite``                                     ``eco_not_write``
+``spare_29_mux2_0``   not a write to them (``A0`` stays on the tie-high)  ``eco_not_read_only_write_data``
+``spare_25_a21oi_0``  ``read_only_write`` (``A2`` on the tie-high)        ``eco_read_only_write``
+``spare_29_xor2_0``   the error flop's new next state                     ``eco_write_error``
+====================  ==================================================  ================================
+
+The nine cells come from the two clusters nearest the error flop, about
+70 um away, and revision bit 0 moves to its tie-high cell. The change is
+written in ``flow/eco/rel131.tcl`` and applied by the stage ``6_metal``
+(``flow/scripts/metal_eco.tcl``) to the final database of the 1.3 base,
+which ``make base`` builds from release 1.3's commit in ``build/base``.
+
+
 Clocking plan
 =============
 

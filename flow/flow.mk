@@ -2,6 +2,9 @@
 # Included by the top-level Makefile and run from the repository root.
 
 RIGEL_BUILD ?= build/rigel
+# A metal revision names the commit of its base release and its change
+METAL_BASE_COMMIT ?=
+METAL_CHANGE ?=
 RIGEL_THREADS ?= 8
 MAC_SLOTS ?= 2
 RIGEL_RTL ?= rtl/rigel_pkg.sv $(filter-out rtl/rigel_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -68,8 +71,13 @@ $(RIGEL_STAMPS)/5_slew: $(RIGEL_STAMPS)/5_eco FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(ECO_SDC) flow/scripts/clock_slew_find.tcl flow/scripts/clock_slew_fix.tcl \
 	  scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/regfile_group.tcl flow/scripts/eco_nets.tcl \
 	  --section "flow/settings.tcl:Clock slew" --section flow/settings.tcl:Routing
+ifeq ($(METAL_BASE_COMMIT),)
 $(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_slew FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/final.tcl scripts/extraction.tcl
+else
+$(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/6_metal FORCE
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/final.tcl scripts/extraction.tcl
+endif
 $(RIGEL_STAMPS)/6_gds: $(RIGEL_STAMPS)/6_final FORCE
 	@$(STAMP) $@ $<
 
@@ -134,8 +142,36 @@ $(RIGEL_BUILD)/5_slew.odb: $(RIGEL_STAMPS)/5_slew | $(RIGEL_BUILD)/5_eco.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$(RIGEL_REPORTS)/5_slew_pins.txt,flow/scripts/clock_slew_find.tcl,5_slew_find,,$(ECO_SDC))
 	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$@,flow/scripts/clock_slew_fix.tcl,5_slew,CLOCK_SLEW_PINS=$(RIGEL_REPORTS)/5_slew_pins.txt,$(ECO_SDC))
 
+ifeq ($(METAL_BASE_COMMIT),)
 $(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/5_slew.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_slew.odb,$@,flow/scripts/final.tcl,6_final)
+else
+# Metal revision. The base is the routed block of its release, built from
+# that release's own commit in build/base, and the change is applied to its
+# final database. The base's stamps keep it from being rebuilt.
+METAL_BASE = build/base
+METAL_BASE_BUILD = $(abspath $(METAL_BASE))/rigel
+.PHONY: base
+base: $(METAL_BASE_BUILD)/6_final.odb
+
+$(METAL_BASE)/source/Makefile:
+	rm -rf $(METAL_BASE)/source
+	mkdir -p $(METAL_BASE)/source
+	git archive $(METAL_BASE_COMMIT) | tar -x -C $(METAL_BASE)/source
+
+$(METAL_BASE_BUILD)/6_final.odb: $(METAL_BASE)/source/Makefile FORCE
+	$(MAKE) -C $(METAL_BASE)/source final RIGEL_BUILD=$(METAL_BASE_BUILD) RIGEL_THREADS=$(RIGEL_THREADS)
+
+$(RIGEL_STAMPS)/6_metal: $(METAL_BASE_BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(METAL_BASE_BUILD)/6_final.odb $(STAGE_SCRIPTS) flow/scripts/metal_eco.tcl flow/scripts/eco_nets.tcl \
+	  flow/scripts/route_layers.tcl $(METAL_CHANGE) --section flow/settings.tcl:Routing
+
+$(RIGEL_BUILD)/6_metal.odb: $(RIGEL_STAMPS)/6_metal
+	$(call run_stage,$(METAL_BASE_BUILD)/6_final.odb,$@,flow/scripts/metal_eco.tcl,6_metal,METAL_CHANGE=$(METAL_CHANGE))
+
+$(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/6_metal.odb
+	$(call run_stage,$(RIGEL_BUILD)/6_metal.odb,$@,flow/scripts/final.tcl,6_final)
+endif
 
 $(RIGEL_BUILD)/6_final.def $(RIGEL_BUILD)/6_final.v: $(RIGEL_BUILD)/6_final.odb
 

@@ -58,6 +58,7 @@ module rigel_apb_regs (
   logic        halt_bit;
   logic        irq_clear_bit;
   logic        write_error;
+  logic        read_only_write;
   logic        start_accept;
   logic        halt_accept;
   logic        irq_clear_accept;
@@ -126,6 +127,11 @@ module rigel_apb_regs (
 
   assign write_error = ((start_bit || halt_bit) && core_in_reset)
                     || (start_bit && (running_view || start_pending));
+
+  // A write to a read-only register changes nothing and answers with an error
+  assign read_only_write = write_access
+                        && (apb_paddr == APB_STATUS || apb_paddr == APB_CYCLES
+                         || apb_paddr == APB_ID || apb_paddr == APB_REVISION);
 
   assign start_accept = start_bit && !write_error;
   assign halt_accept = halt_bit && !write_error;
@@ -246,7 +252,7 @@ module rigel_apb_regs (
       apb_prdata <= '0;
     end else begin
       apb_pready <= respond;
-      apb_pslverr <= write_error;
+      apb_pslverr <= write_error || read_only_write;
       if (respond) begin
         apb_prdata <= apb_pwrite ? '0 : read_data;
       end

@@ -58,7 +58,7 @@ package rigel_pkg;
   // The metal revision is set by tie cells in the layout, one pair per bit.
   localparam logic [7:0] BASE_MAJOR = 8'd1;
   localparam logic [7:0] BASE_MINOR = 8'd3;
-  localparam logic [7:0] METAL_REVISION = 8'd0;
+  localparam logic [7:0] METAL_REVISION = 8'd1;
 
   // Bundle length in words, less one
   function automatic logic [1:0] template_length(input logic [3:0] code);

@@ -30,6 +30,7 @@ module rigel_tb;
   localparam logic [7:0] K_HELD_PAIR = 8'h17;
   localparam logic [7:0] K_BG_HELD_PAIR = 8'h18;
   localparam logic [7:0] K_REVISION = 8'h19;
+  localparam logic [7:0] K_UNCHANGED_WRITE = 8'h1A;
   localparam logic [7:0] K_END = 8'hFF;
 
   localparam logic [11:0] CTRL = 12'h000;
@@ -480,6 +481,19 @@ module rigel_tb;
     end
   endtask
 
+  task automatic apb_write_unchanged(input logic [11:0] address, input logic [31:0] value,
+                                     input logic [3:0] strobes, input logic error_expected);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    apb_read(address, old_value);
+    apb_write(address, value, strobes, error_expected);
+    apb_read(address, new_value);
+    if (new_value !== old_value) begin
+      fail($sformatf("APB write 0x%08h with strobes %b changed 0x%03h from 0x%08h to 0x%08h", value,
+                     strobes, address, old_value, new_value));
+    end
+  endtask
+
   task automatic wait_status(input logic [31:0] value, input logic [31:0] mask, input int limit);
     logic [31:0] status;
     for (int attempt = 0; attempt < limit; attempt++) begin
@@ -683,6 +697,11 @@ module rigel_tb;
     wait_status(32'h4, 32'h4, 20);
     apb_write(CTRL, 32'h1, 4'hF, 1'b1);
     apb_write(CTRL, 32'h2, 4'hF, 1'b1);
+    apb_write_unchanged(STATUS, 32'h7, 4'h1, 1'b1);
+    apb_write_unchanged(CYCLES, 32'hFFFFFFFF, 4'hF, 1'b1);
+    apb_write_unchanged(ID, 32'h0, 4'h0, 1'b1);
+    apb_write_unchanged(REVISION, 32'h0, 4'hF, 1'b1);
+    apb_expect(STATUS, 32'h4, 32'h1F);
     apb_expect(ID, RIGEL_ID, 32'hFFFFFFFF);
     apb_expect(REVISION, RIGEL_REVISION, 32'hFFFFFFFF);
     apb_write(START_PC, 32'h123, 4'hF, 1'b0);
@@ -1035,6 +1054,9 @@ module rigel_tb;
             fail($sformatf("REVISION read 0x%08h, expected 0x%08h under 0x%08h", value, data[31:0],
                            mask[31:0]));
           end
+        end
+        K_UNCHANGED_WRITE: begin
+          apb_write_unchanged(address[11:0], data[31:0], aux[3:0], aux[8]);
         end
         K_STEP: begin
           fill_sync(20000);

@@ -67,6 +67,9 @@ $readmemh. Lines starting with // are comments.
                           the idle figure
     0x19  REVISION        APB read of address, compared whole with the value that
                           rigel_pkg gives and with data[31:0] under mask[31:0]
+    0x1A  UNCHANGED_WRITE APB read of address, a write of data[31:0] with strobes
+                          aux[3:0] and pslverr aux[8], then a read that must
+                          return what the first one did
     0xFF  END
 
 Procedures of STEP (data[15:0] is a delay in clock cycles from the START write):
@@ -112,13 +115,16 @@ KIND = {
     "SYNC": 0x0A, "CONFIG": 0x0B, "PREFIX": 0x0C, "PREFIX_CHECK": 0x0D,
     "APB_WRITE": 0x0E, "APB_READ": 0x0F, "STEP": 0x10, "START": 0x11,
     "WAIT_DONE": 0x12, "IDLE": 0x13, "PORTS": 0x14, "HOLD": 0x15, "BG_DRAIN_READ": 0x16,
-    "HELD_PAIR": 0x17, "BG_HELD_PAIR": 0x18, "REVISION": 0x19, "END": 0xFF,
+    "HELD_PAIR": 0x17, "BG_HELD_PAIR": 0x18, "REVISION": 0x19, "UNCHANGED_WRITE": 0x1A,
+    "END": 0xFF,
 }
 
 CTRL, STATUS, START_PC, IRQ_ENABLE, CYCLES, ID = 0x000, 0x004, 0x008, 0x00C, 0x010, 0x014
 REVISION = 0x018
+READ_ONLY = (STATUS, CYCLES, ID, REVISION)
 RIGEL_ID = 0x52494745
 BASE_RELEASE = 0x00010300
+METAL_REVISION = 0x01
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
 
@@ -370,8 +376,12 @@ class Bench:
     def apb_read(self, offset, value, mask=MASK32, error=0):
         self.record("APB_READ", offset, aux=error << 8, data=value, mask=mask)
 
-    def revision_read(self):
-        self.record("REVISION", REVISION, data=BASE_RELEASE, mask=0xFFFFFF00)
+    def unchanged_write(self, offset, value, strobes=0xF, error=0):
+        self.record("UNCHANGED_WRITE", offset, aux=strobes | (error << 8), data=value)
+
+    def revision_read(self, whole=False):
+        self.record("REVISION", REVISION, data=BASE_RELEASE | METAL_REVISION,
+                    mask=MASK32 if whole else 0xFFFFFF00)
 
 
 def fields_text(fields):
@@ -768,12 +778,26 @@ def halt_prefix(bench, before, iterations):
     bench.record("PREFIX_CHECK", aux=1)
 
 
+# Unused offsets, unaligned addresses in every register's word among them
+UNUSED = (0x001, 0x005, 0x006, 0x007, 0x009, 0x00D, 0x011, 0x012, 0x013, 0x015, 0x016, 0x017,
+          0x019, 0x01A, 0x01B, 0x01C, 0x020, 0x100, 0xFFC)
+
+# Data and strobes of the writes to every read-only register, pstrb = 0 among them
+READ_ONLY_WRITES = ((0xFFFFFFFF, 0xF), (0x00000000, 0xF), (0xFFFFFFFF, 0x0), (0x00000007, 0x1),
+                    (0xA5A55A5A, 0xA), (0x00000000, 0x0))
+
+
+def read_only_writes(bench, offset):
+    for value, strobes in READ_ONLY_WRITES:
+        bench.unchanged_write(offset, value, strobes, error=1)
+
+
 def case_apb():
     bench = Bench("apb", seed=16)
 
     # registers after reset, strobes, read-only and unused offsets
     bench.apb_read(ID, RIGEL_ID)
-    bench.revision_read()
+    bench.revision_read(whole=True)
     bench.apb_read(STATUS, 0, 0x1F)
     bench.apb_read(CTRL, 0)
     bench.apb_read(START_PC, 0)
@@ -792,22 +816,45 @@ def case_apb():
     bench.apb_read(IRQ_ENABLE, 1)
     bench.apb_write(IRQ_ENABLE, 0x0, 0xF)
     bench.apb_read(IRQ_ENABLE, 0)
-    for offset in (STATUS, CYCLES, ID):
-        bench.apb_write(offset, 0xFFFFFFFF)
+    for offset in READ_ONLY:
+        read_only_writes(bench, offset)
     bench.apb_read(ID, RIGEL_ID)
+    bench.revision_read(whole=True)
     bench.apb_read(STATUS, 0, 0x1F)
-    for value in (0xFFFFFFFF, 0x00000000):
-        bench.apb_write(REVISION, value)
-        bench.revision_read()
-    for offset in (0x019, 0x01A, 0x01B, 0x01C, 0x100, 0xFFC):
+    bench.apb_read(CYCLES, 0)
+    for offset in UNUSED:
         bench.apb_write(offset, 0xFFFFFFFF)
         bench.apb_read(offset, 0)
+    for offset in (0x005, 0x011, 0x015, 0x019, 0x01C):
+        bench.apb_write(offset, 0x00000007, 0x0)
+        bench.apb_write(offset, 0x00000007, 0x1)
+        bench.apb_read(offset, 0)
     bench.apb_read(START_PC, 0x155)
+    bench.apb_read(IRQ_ENABLE, 0)
+    bench.apb_read(STATUS, 0, 0x1F)
 
     # IRQ enable, clear, and clear by the next start; CYCLES through DELTA
     bench.apb_write(IRQ_ENABLE, 1)
     bench.program("loop_short.s", count=2)
     first = bench.run()
+    bench.record("PORTS", data=0b11, mask=0b11)
+    bench.apb_read(STATUS, 0b01010, 0x1F)
+
+    # after a run STATUS and CYCLES hold values that a write could spoil
+    for offset in READ_ONLY:
+        read_only_writes(bench, offset)
+    for offset in (0x005, 0x011):
+        bench.apb_write(offset, 0xFFFFFFFF)
+        bench.apb_read(offset, 0)
+    bench.record("PORTS", data=0b11, mask=0b11)
+    bench.apb_read(STATUS, 0b01010, 0x1F)
+
+    # CTRL writes without IRQ_CLEAR, or without its strobe, and a HALT while stopped
+    bench.apb_write(CTRL, 0b000)
+    bench.apb_write(CTRL, 0b010)
+    bench.apb_write(CTRL, 0b111, 0x2)
+    bench.apb_write(CTRL, 0b111, 0x0)
+    bench.record("IDLE", aux=30)
     bench.record("PORTS", data=0b11, mask=0b11)
     bench.apb_read(STATUS, 0b01010, 0x1F)
     bench.apb_write(CTRL, 0b100)
@@ -833,6 +880,20 @@ def case_apb():
     bench.delta(third, fourth, 198)
     bench.check_changed()
 
+    # a START right behind an IRQ_CLEAR waits until the clear has crossed
+    bench.apb_write(IRQ_ENABLE, 1)
+    bench.program("loop_short.s", count=2)
+    bench.record("SYNC")
+    bench.apb_write(START_PC, 0)
+    bench.apb_write(CTRL, 0b100)
+    bench.apb_write(CTRL, 0b001)
+    bench.record("WAIT_DONE")
+    bench.record("PORTS", data=0b11, mask=0b11)
+    bench.machine.run(0)
+    bench.record_changes([None] * 1024)
+    bench.check_changed()
+    bench.apb_write(IRQ_ENABLE, 0)
+
     # START while a start is pending and while running
     bench.program("apb_count.s", count=200)
     bench.record("START", 0)
@@ -840,6 +901,12 @@ def case_apb():
     bench.record("IDLE", aux=60)
     bench.apb_read(STATUS, 0b00001, 0x13)
     bench.apb_write(CTRL, 1, error=1)
+
+    # read-only writes with command bits set leave the run alone
+    for offset in READ_ONLY:
+        bench.apb_write(offset, 0x00000007, 0x1, error=1)
+        bench.apb_write(offset, 0xFFFFFFFF, 0x0, error=1)
+    bench.apb_read(STATUS, 0b00001, 0x13)
     bench.record("WAIT_DONE")
     bench.machine.run(0)
     bench.record_changes([None] * 1024)
