@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/rigel.toml
 
 # Release 1.3.1 is a metal revision of release 1.3
-METAL_BASE_COMMIT = BASE_COMMIT_TO_FILL
+METAL_BASE_COMMIT = da0632f
 METAL_CHANGE = flow/eco/rel131.tcl
 
 include flow/flow.mk

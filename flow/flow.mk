@@ -146,21 +146,22 @@ ifeq ($(METAL_BASE_COMMIT),)
 $(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/5_slew.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_slew.odb,$@,flow/scripts/final.tcl,6_final)
 else
-# Metal revision. The base is the routed block of its release, built from
-# that release's own commit in build/base, and the change is applied to its
-# final database. The base's stamps keep it from being rebuilt.
-METAL_BASE = build/base
-METAL_BASE_BUILD = $(abspath $(METAL_BASE))/rigel
+# Metal revision. The base is the routed block of its release, built by that
+# release's own flow from its commit in build/base/source, and the change is
+# applied to its final database. The base keeps its own build folder inside
+# that checkout, so that its stamps read as in any build of the release.
+METAL_BASE = build/base/source
+METAL_BASE_BUILD = $(METAL_BASE)/build/rigel
 .PHONY: base
 base: $(METAL_BASE_BUILD)/6_final.odb
 
-$(METAL_BASE)/source/Makefile:
-	rm -rf $(METAL_BASE)/source
-	mkdir -p $(METAL_BASE)/source
-	git archive $(METAL_BASE_COMMIT) | tar -x -C $(METAL_BASE)/source
+$(METAL_BASE)/Makefile:
+	rm -rf $(METAL_BASE)
+	mkdir -p $(METAL_BASE)
+	git archive $(METAL_BASE_COMMIT) | tar -x -C $(METAL_BASE)
 
-$(METAL_BASE_BUILD)/6_final.odb: $(METAL_BASE)/source/Makefile FORCE
-	$(MAKE) -C $(METAL_BASE)/source final RIGEL_BUILD=$(METAL_BASE_BUILD) RIGEL_THREADS=$(RIGEL_THREADS)
+$(METAL_BASE_BUILD)/6_final.odb: $(METAL_BASE)/Makefile FORCE
+	$(MAKE) -C $(METAL_BASE) final RIGEL_THREADS=$(RIGEL_THREADS)
 
 $(RIGEL_STAMPS)/6_metal: $(METAL_BASE_BUILD)/6_final.odb FORCE
 	@$(STAMP) $@ $(METAL_BASE_BUILD)/6_final.odb $(STAGE_SCRIPTS) flow/scripts/metal_eco.tcl flow/scripts/eco_nets.tcl \

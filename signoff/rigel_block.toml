@@ -138,6 +138,6 @@ built = "build/views/rigel_*.lib"
 # own commit. Signals may change on Metal1 to Metal5 and the vias between,
 # and the supply layers above stay as they are.
 [frozen]
-start = "build/base/rigel/6_final.odb"
+start = "build/base/source/build/rigel/6_final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
