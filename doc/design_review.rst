@@ -391,8 +391,7 @@ Spare cells and metal changes
 
 The plan for spare cells and metal-only changes (specification, Spare cells
 and metal changes) was reviewed against the requirements alone, before the
-first build with spare cells. Entries marked (pending) wait for the release
-1.3 build or the 1.3.1 change.
+first build with spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -413,9 +412,10 @@ first build with spare cells. Entries marked (pending) wait for the release
        logic in front of that flop only. The ECO stage of 1.3.1 builds the
        decode from spare cells of the clusters nearest the APB registers and
        from existing decode nets, and names every cell it uses.
-     - (pending) sign-off of 1.3.1 with ``frozen`` passing, ``equiv`` and
-       ``rtl`` against the 1.3.1 RTL, and the testbench's writes to every
-       read-only register.
+     - Sign-off of ``rel131``: ``frozen``, ``equiv``, ``rtl`` and
+       ``gatesim`` passed, and the bench writes every read-only register
+       (``runs/rel131.rst``). Nine spare cells of clusters 25 and 29 were
+       enough.
    * - R32
      - Using a spare flop adds a load to a clock leaf, a reset net and
        ``scan_en``, and any of them may already carry eight. A new leaf
@@ -436,13 +436,17 @@ first build with spare cells. Entries marked (pending) wait for the release
      - Corrected. The ECO record gives the nets rerouted and the clock
        arrivals before and after, and ``frozen`` allows changes on the
        signal metal and via layers only.
-     - (pending) the 1.3.1 record.
+     - ``runs/rel131.rst``: 26 nets changed and ``frozen`` counts 27
+       rerouted. The ``clk`` arrivals are unchanged and the ``pclk``
+       arrivals moved by 3 to 4 ps.
    * - R34
      - A metal change cannot add an antenna diode, and a spare gate input
        reached by a long new wire can break the antenna ratio.
      - medium
      - Each cluster carries an unconnected ``sg13g2_antennanp``.
-     - (pending) sign-off's antenna check on 1.3.1.
+     - The change's longest new nets needed no diode: no antenna violation
+       after its routing, and sign-off's ``antenna`` check passed on
+       ``rel131``. The diodes are still unused.
    * - R35
      - Cutting the setup margin of the repair at 6.667 ns from 0.3 ns
        spends timing room that a metal change needs, since it cannot size
@@ -452,7 +456,9 @@ first build with spare cells. Entries marked (pending) wait for the release
        (``rel13``, 56.19 % after the tree). The ECO rounds still close
        7.30 ns with a 0.1 ns margin as in 1.2, and a change on ``pclk`` has
        20 ns. The build's utilization and slack are recorded.
-     - (pending) the 1.3 build record.
+     - ``runs/rel13b.rst``: 56.23 %, setup +0.444 ns at 7.30 ns. The
+       changed paths of 1.3.1 have 6.126 ns of setup slack at the slow
+       corner (``runs/rel131.rst``).
    * - R36
      - Later metal revisions were undefined: one built from the release's
        base would drop the revision before it, or reuse its spare cells.
@@ -460,17 +466,19 @@ first build with spare cells. Entries marked (pending) wait for the release
      - Metal revisions accumulate on the release's base, which stays the
        ``frozen`` start, and a spare counts as free only while its inputs
        are on its tie nets and its outputs open, checked by query.
-     - (pending) the 1.3.1 ECO stage's free-cell count.
+     - The metal stage of ``rel131`` counted 387 free spare gates and flops
+       before the change and 378 after it.
    * - R37
      - The plan did not say which hand-off views change in a metal revision.
      - low
      - The integration notes list them for 1.3.1.
-     - (pending) ``make views`` and ``views-check`` on 1.3.1.
+     - The integration notes (Revisions and spare cells) list them from a
+       comparison of the views of ``rel13b`` and ``rel131``.
    * - R38
      - The clusters had no tie-high cell, and the revision row stood at a
        typed-in coordinate.
      - low
      - One of the three ties is a tie-high, and the revision row is placed
        from the APB pins found by query.
-     - (pending) the scan shift check on the 1.3 build, which accepts only
-       spare flops whose inputs all come from tie cells.
+     - The scan shift check on the 1.3 build, which accepts only spare
+       flops whose inputs all come from tie cells (``runs/release-1.3.rst``).

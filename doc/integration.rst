@@ -366,6 +366,19 @@ and drawn in ``runs/rel13b-spares.png``. A functional change in metal only
 rewires them on Metal1 to Metal5, and the specification (Spare cells and
 metal changes) says what a change that needs a register costs.
 
+Release 1.3.1 is the first metal revision of the 1.3 base, and ``REVISION``
+reads 0x00010301 on it. Its only change at the ports is that a write to
+``STATUS``, ``CYCLES``, ``ID`` or ``REVISION`` answers with ``apb_pslverr``.
+Between the two releases the GDS, the netlist, both SPEF files and both
+Liberty models changed. The abstract (LEF) and the SDC of every mode and
+grade are the same files. In the Liberty models the setup arcs of the APB
+address and control inputs grew, by up to 0.66 ns at the slow corner
+(``apb_paddr[10]``, 3.33 to 3.99 ns), because those inputs now also reach
+the error flop through the spare cells. The other APB arcs and eleven
+``fill_req_wdata`` inputs moved by a few picoseconds where the router
+changed wires near them. A chip that integrated 1.3 has to time the APB
+interface again with the 1.3.1 models.
+
 
 What was run
 ============

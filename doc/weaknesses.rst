@@ -2,7 +2,7 @@
 Known weaknesses
 ==================
 
-Release 1.3 signs off at 137 MHz, but some parts of the design, its proofs
+Releases 1.3 and 1.3.1 sign off at 137 MHz, but some parts of the design, its proofs
 and the flow are weaker than the verdict suggests. Each point below names
 the run that shows it.
 
@@ -65,6 +65,12 @@ in ``rel13b``) with the tree scripts of 1.2. The late end moved to
 ``u_mac0``'s E3 destination registers, and a new layout can lose the margin
 again. The mean arrival rose by 0.2 ns, and the SRAM clock lead with it, to
 1.03 to 1.24 ns at the slow corner.
+
+The change of release 1.3.1 names nets of the base netlist (``_25017_`` and
+the like), so it holds only for the base built exactly from release 1.3's
+commit, and the metal stage stops on a net it cannot find. It also needed
+the router to touch one net beyond the 26 it changed, and the ``pclk``
+arrivals moved by 3 to 4 ps for a reason we did not trace (``rel131``).
 
 
 Timing closure

@@ -86,3 +86,4 @@ release-1.2b,55c8629,"make -j2 signoff on the rel12f build in its clean clone (r
 release-1.2c,20a4a30,"make -j2 signoff from a clean clone in one go, 170 minutes (rigel SIGNOFF PASS; rigel_150 SIGNOFF OPEN on setup; setup, hold, power and clk spreads as release-1.2b)",,0.192,,0.031,,,
 rel13,16d5591,"clean clone; spare stage and REVISION, repair margin 0.2 ns; stopped in routing at 56.19% utilization after the tree",,,,,,,
 rel13b,1e2f46b,"clean clone; repair margin 0 ns; signoff --record of both grades at d7a1025 (rigel SIGNOFF PASS; rigel_150 setup -0.189 ns at 6.667 ns)",0.450,0.444,0.000,0.021,0,0,655548
+rel131,dbaa1e4,"metal-only change on the rel13b base (6_metal); signoff --record of both grades: rigel SIGNOFF PASS with frozen passing (0 cells added, removed, resized or moved, 27 nets rerouted); rigel_150 setup -0.189 ns at 6.667 ns",0.450,0.444,0.000,0.021,0,0,655548

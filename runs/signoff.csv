@@ -9,11 +9,11 @@ rigel,exceptions,12
 rigel,hold_slack_ns,0.020906
 rigel,max_delays_ns,7.3
 rigel,period_ns,7.3
-rigel,power_mw,27.0161
+rigel,power_mw,27.0164
 rigel,setup_slack_ns,0.443992
-rigel,synth_cells,37439
+rigel,synth_cells,37407
 rigel,timed_endpoints,24507
-rigel,wire_length_um,3.13485e+06
+rigel,wire_length_um,3.13595e+06
 rigel_150,bench_fill_beats_per_cycle,0.33
 rigel_150,bench_macs_per_cycle,4
 rigel_150,cell_area_um2,655548
@@ -24,8 +24,8 @@ rigel_150,exceptions,12
 rigel_150,hold_slack_ns,0.020906
 rigel_150,max_delays_ns,6.667
 rigel_150,period_ns,6.667
-rigel_150,power_mw,29.5085
+rigel_150,power_mw,29.5088
 rigel_150,setup_slack_ns,-0.189009
-rigel_150,synth_cells,37439
+rigel_150,synth_cells,37407
 rigel_150,timed_endpoints,24507
-rigel_150,wire_length_um,3.13485e+06
+rigel_150,wire_length_um,3.13595e+06
