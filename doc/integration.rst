@@ -383,6 +383,29 @@ interface again with the 1.3.1 models.
 What was run
 ============
 
+Release 1.3.1: the release run ``release-1.3.1``, one ``make -j2 signoff``
+from a clean clone of commit dc9c765, rebuilt the 1.3 base byte for byte
+from da0632f, applied the metal change and gave SIGNOFF PASS on ``rigel``
+with 32 checks passed, ``frozen`` among them, and SIGNOFF OPEN on
+``rigel_150`` on its setup. ``signoff run --release`` of ``rigel`` passed,
+and so did the scan shift, four-state, view and clock checks
+(``runs/release-1.3.1.rst``). ``make equiv-check`` proves the same units as
+before and does not cover the APB unit. Its new form is proven by
+sign-off's ``equiv`` (the final netlist against the synthesis of the 1.3.1
+RTL) and ``rtl`` (against the RTL), and the bench writes every read-only
+register and checks the error and the unchanged value.
+
+Release 1.3: the build ``rel13b`` was made in a clean clone (commit 1e2f46b,
+``runs/rel13b.rst``), and the release run ``release-1.3``, ``make -j2
+signoff`` on it at commit da0632f with its views and recorded figures
+committed, gave SIGNOFF PASS on ``rigel`` with 31 checks passed and SIGNOFF
+OPEN on ``rigel_150``, whose setup at the slow corner stands in
+``signoff/pending``. ``signoff run --release`` of ``rigel`` passed on its
+build, and the scan shift, four-state, view (both grades) and clock checks
+passed on it (``runs/release-1.3.rst``). ``make equiv-check`` proves the
+same units as in 1.2 and does not cover the APB unit, whose ``REVISION``
+read is tested by the bench.
+
 Release 1.2: the build ``rel12f`` was made in a clean clone (commit ad9fec0,
 then e4e9431 for the clock-slew stage, ``runs/release-1.2b.rst``), and the
 release run ``release-1.2b``, ``make -j2 signoff`` on it at commit 55c8629

@@ -2,9 +2,9 @@
 
 Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened as one flat block (`rigel`) on IHP SG13G2 at 137 MHz (7.30 ns), with a 150 MHz grade (6.667 ns) on the same layout from release 1.2. It fetches 128-bit lines from a program buffer of two 256x64 SRAMs, aligns bundles of one to five 24-bit syllables and issues them to two load/store slots and two MAC slots (`MAC_SLOTS = 2`). A flop register file of 16 x 32 bits with eight read and five write ports and full bypass feeds the slots. Each MAC slot has two 16x16 lanes with two 40-bit accumulators each. Samples and coefficients sit in four 256x32 SRAMs, and a 64-bit fill port and an APB slave connect the block to the chip.
 
-**Status: releases 1.0 to 1.3 and 1.3.1 are signed off at 137 MHz. The 150 MHz grade is not signed off.** Release 1.3 (commit da0632f, tag `v1.3`) adds the `REVISION` register and 43 clusters of spare cells to the layout of 1.2's RTL. Release 1.3.1 is a metal-only revision of that layout: writes to read-only registers answer with `apb_pslverr`, and `REVISION` reads 0x00010301. Both gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`), 1.3.1 with sign-off's `frozen` check showing no change to cells, placement, pins, outline, clock tree or supply layers against the 1.3 base. `rigel_150` (`signoff/rigel_150.toml`) is SIGNOFF OPEN on both, because its setup at the slow corner misses by 0.189 ns on 19 endpoints. Release 1.2 is commit 55c8629 (tag `v1.2`), release 1.1 commit 16506da (tag `v1.1`) and release 1.0 commit 6de8fcf (tag `v1.0`).
+**Status: releases 1.0 to 1.3 and 1.3.1 are signed off at 137 MHz. The 150 MHz grade is not signed off.** Release 1.3 (commit da0632f, tag `v1.3`) adds the `REVISION` register and 43 clusters of spare cells to the layout of 1.2's RTL. Release 1.3.1 is a metal-only revision of that layout: writes to read-only registers answer with `apb_pslverr`, and `REVISION` reads 0x00010301. Release 1.3.1 is commit dc9c765 (tag `v1.3.1`). Both gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`) in their release runs, 1.3.1 with sign-off's `frozen` check showing no change to cells, placement, pins, outline, clock tree or supply layers against the 1.3 base. `rigel_150` (`signoff/rigel_150.toml`) is SIGNOFF OPEN on both, because its setup at the slow corner misses by 0.189 ns on 19 endpoints. Release 1.2 is commit 55c8629 (tag `v1.2`), release 1.1 commit 16506da (tag `v1.1`) and release 1.0 commit 6de8fcf (tag `v1.0`).
 
-To rebuild a release, check out its tag and run `make signoff`. For 1.3.1 that builds the 1.3 base with release 1.3's own flow from commit da0632f in `build/base/source`, applies the metal change (`flow/eco/rel131.tcl`) in the stage `6_metal`, and signs the result off. The builds are recorded in `runs/rel13b.rst` and `runs/rel131.rst`.
+To rebuild a release, check out its tag and run `make signoff`. For 1.3.1 that builds the 1.3 base with release 1.3's own flow from commit da0632f in `build/base/source`, applies the metal change (`flow/eco/rel131.tcl`) in the stage `6_metal`, and signs the result off. The builds are recorded in `runs/rel13b.rst` and `runs/rel131.rst`, and the release runs in `runs/release-1.3.rst` and `runs/release-1.3.1.rst`. The release run of 1.3.1, one `make -j2 signoff` from a clean clone, rebuilt the 1.3 base byte for byte.
 
 Placement, the tree and routing aim at 6.667 ns, and the ECO rounds close 7.30 ns, because at 6.667 ns they diverged. From 1.3 on the repair at 6.667 ns has no setup margin, which makes room for the spare cells in the utilization band.
 
@@ -20,7 +20,7 @@ The spare clusters of 1.3 and the nine cells that 1.3.1 uses are in `runs/rel131
 
 ## Targets and results
 
-Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`), for 1.3 the release run of build `rel13b` (tag `v1.3`), and for 1.3.1 the sign-off of the metal change `rel131` on that base (`runs/rel131.rst`), which the 1.3 figures equal unless shown. Figures for the 150 MHz grade are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
+Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`), for 1.3 the release run `release-1.3` of build `rel13b` (tag `v1.3`), and for 1.3.1 the release run `release-1.3.1` (tag `v1.3.1`). Figures for the 150 MHz grade are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
 
 | target | specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.3.1 |
 |---|---|---|---|---|---|---|
