@@ -4,10 +4,6 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/rigel.toml
 
-# Release 1.3.1 is a metal revision of release 1.3
-METAL_BASE_COMMIT = da0632f
-METAL_CHANGE = flow/eco/rel131.tcl
-
 include flow/flow.mk
 
 .PHONY: all model-test cases cases-check bench ci early floorplan-check scan-check four-state equiv-check signoff clean
@@ -66,12 +62,3 @@ signoff: $(addprefix signoff-,$(GRADES))
 clean:
 	rm -rf build/*
 
-# Timing of the paths through the nets of the metal change, slow and fast corners
-CHANGE_NETS = eco_cycles_high_n eco_cycles_low_n eco_cycles eco_not_id_revision_cycles eco_read_only \
-  eco_not_write eco_not_read_only_write_data eco_read_only_write eco_write_error
-.PHONY: change-timing
-change-timing: $(RIGEL_BUILD)/6_final.odb
-	STAGE_INPUT=$(RIGEL_BUILD)/6_final.odb RIGEL_SDC=$(VIEW_SDC) CHANGE_NETS="$(CHANGE_NETS)" \
-	  openroad -threads $(RIGEL_THREADS) -no_init -no_splash -exit scripts/metal_change_timing.tcl \
-	  > $(RIGEL_REPORTS)/7_change_timing.txt 2>&1 || (tail -20 $(RIGEL_REPORTS)/7_change_timing.txt; exit 1)
-	grep -E "^eco_" $(RIGEL_REPORTS)/7_change_timing.txt

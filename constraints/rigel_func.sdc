@@ -72,4 +72,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Path groups
+# Register-file read and bypass paths. The MAC read ports end at the operand
+# registers, and the LS store-data ports are caught at their read-mux outputs,
+# which feed the store request and the data SRAM wrappers. Both lines add to
+# the one group.
 group_path -name regfile -to [get_cells {u_execute.u_regfile.*operand*}]
+group_path -name regfile -through [get_nets {rd_ls_store_data_0[*] rd_ls_store_data_1[*]}]

@@ -55,3 +55,11 @@ set_output_delay {*}$outside -min 0.0 $apb_outputs
 # one core period and skip the hold check.
 set_max_delay 7.30 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Path groups
+# Register-file read and bypass paths. The MAC read ports end at the operand
+# registers, and the LS store-data ports are caught at their read-mux outputs,
+# which feed the store request and the data SRAM wrappers. Both lines add to
+# the one group.
+group_path -name regfile -to [get_cells {u_execute.u_regfile.*operand*}]
+group_path -name regfile -through [get_nets {rd_ls_store_data_0[*] rd_ls_store_data_1[*]}]

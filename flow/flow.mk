@@ -2,9 +2,6 @@
 # Included by the top-level Makefile and run from the repository root.
 
 RIGEL_BUILD ?= build/rigel
-# A metal revision names the commit of its base release and its change
-METAL_BASE_COMMIT ?=
-METAL_CHANGE ?=
 RIGEL_THREADS ?= 8
 MAC_SLOTS ?= 2
 RIGEL_RTL ?= rtl/rigel_pkg.sv $(filter-out rtl/rigel_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -71,13 +68,8 @@ $(RIGEL_STAMPS)/5_slew: $(RIGEL_STAMPS)/5_eco FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(ECO_SDC) flow/scripts/clock_slew_find.tcl flow/scripts/clock_slew_fix.tcl \
 	  scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/regfile_group.tcl flow/scripts/eco_nets.tcl \
 	  --section "flow/settings.tcl:Clock slew" --section flow/settings.tcl:Routing
-ifeq ($(METAL_BASE_COMMIT),)
 $(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_slew FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/final.tcl scripts/extraction.tcl
-else
-$(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/6_metal FORCE
-	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/final.tcl scripts/extraction.tcl
-endif
 $(RIGEL_STAMPS)/6_gds: $(RIGEL_STAMPS)/6_final FORCE
 	@$(STAMP) $@ $<
 
@@ -142,37 +134,8 @@ $(RIGEL_BUILD)/5_slew.odb: $(RIGEL_STAMPS)/5_slew | $(RIGEL_BUILD)/5_eco.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$(RIGEL_REPORTS)/5_slew_pins.txt,flow/scripts/clock_slew_find.tcl,5_slew_find,,$(ECO_SDC))
 	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$@,flow/scripts/clock_slew_fix.tcl,5_slew,CLOCK_SLEW_PINS=$(RIGEL_REPORTS)/5_slew_pins.txt,$(ECO_SDC))
 
-ifeq ($(METAL_BASE_COMMIT),)
 $(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/5_slew.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_slew.odb,$@,flow/scripts/final.tcl,6_final)
-else
-# Metal revision. The base is the routed block of its release, built by that
-# release's own flow from its commit in build/base/source, and the change is
-# applied to its final database. The base keeps its own build folder inside
-# that checkout, so that its stamps read as in any build of the release.
-METAL_BASE = build/base/source
-METAL_BASE_BUILD = $(METAL_BASE)/build/rigel
-.PHONY: base
-base: $(METAL_BASE_BUILD)/6_final.odb
-
-$(METAL_BASE)/Makefile:
-	rm -rf $(METAL_BASE)
-	mkdir -p $(METAL_BASE)
-	git archive $(METAL_BASE_COMMIT) | tar -x -C $(METAL_BASE)
-
-$(METAL_BASE_BUILD)/6_final.odb: $(METAL_BASE)/Makefile FORCE
-	$(MAKE) -C $(METAL_BASE) final RIGEL_THREADS=$(RIGEL_THREADS)
-
-$(RIGEL_STAMPS)/6_metal: $(METAL_BASE_BUILD)/6_final.odb FORCE
-	@$(STAMP) $@ $(METAL_BASE_BUILD)/6_final.odb $(STAGE_SCRIPTS) flow/scripts/metal_eco.tcl flow/scripts/eco_nets.tcl \
-	  flow/scripts/route_layers.tcl $(METAL_CHANGE) --section flow/settings.tcl:Routing
-
-$(RIGEL_BUILD)/6_metal.odb: $(RIGEL_STAMPS)/6_metal
-	$(call run_stage,$(METAL_BASE_BUILD)/6_final.odb,$@,flow/scripts/metal_eco.tcl,6_metal,METAL_CHANGE=$(METAL_CHANGE))
-
-$(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/6_metal.odb
-	$(call run_stage,$(RIGEL_BUILD)/6_metal.odb,$@,flow/scripts/final.tcl,6_final)
-endif
 
 $(RIGEL_BUILD)/6_final.def $(RIGEL_BUILD)/6_final.v: $(RIGEL_BUILD)/6_final.odb
 

@@ -1,8 +1,10 @@
 // APB slave and control registers in the APB clock domain.
-// A transfer is decoded in its first cycle and answered in the next, so
+// A transfer is decoded in its setup phase and answered in the next cycle, so
 // pready, pslverr and prdata are flop outputs and the access phase has no wait
-// state. A transfer that began while the APB side was in reset is answered in
-// its first cycle after the reset instead. START,
+// state. An access phase still pending when the APB side leaves reset (the
+// transfer began during the reset, or the reset cut it) is answered in its
+// first cycle after the reset, without an error; a read returns the register
+// and a write changes nothing. START,
 // HALT and IRQ_CLEAR leave through their own crossings, and we send them one
 // after another around START so that the core sees them in the written order.
 module rigel_apb_regs (
@@ -117,9 +119,10 @@ module rigel_apb_regs (
   assign start_pending = start_waiting || start_busy;
 
   // Transfer decode
-  // A setup phase, or an access phase not yet answered because it began in reset
+  // A setup phase, or an access phase left unanswered by a reset. Writes act
+  // only in the setup phase, so that such an access phase writes nothing.
   assign respond = apb_psel && (!apb_penable || !apb_pready);
-  assign write_access = respond && apb_pwrite;
+  assign write_access = apb_psel && !apb_penable && apb_pwrite;
   assign ctrl_write = write_access && apb_paddr == APB_CTRL && apb_pstrb[0];
   assign start_bit = ctrl_write && apb_pwdata[0];
   assign halt_bit = ctrl_write && apb_pwdata[1];

@@ -134,10 +134,3 @@ built = "build/views/rigel.lef"
 committed = "views/rigel_*.lib"
 built = "build/views/rigel_*.lib"
 
-# Release 1.3.1 is a metal revision of the routed 1.3 base, built from its
-# own commit. Signals may change on Metal1 to Metal5 and the vias between,
-# and the supply layers above stay as they are.
-[frozen]
-start = "build/base/source/build/rigel/6_final.odb"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
