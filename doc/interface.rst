@@ -226,9 +226,10 @@ a pair of tie cells in the layout, so a metal-only change can set it.
 ``CYCLES`` holds the number of ``clk`` cycles of the last run. The counter
 counts every cycle in which the core's ``running`` flag is set, from the start
 cycle (the cycle in which the start pulse is high) to the last cycle before
-``done`` rises. It reads 0 unless DONE is set and no START is pending. In every
-bench run ``CYCLES`` was equal to the bench's own count from the START write
-to ``done``.
+``done`` rises. ``done`` rises at the end of the cycle after the last bundle
+leaves WB, so n bundles of straight-line code ending in a HALT, with no stall
+or bubble, give ``CYCLES`` = n + 11. It reads 0 unless DONE is set and no
+START is pending.
 
 Errors
 ------

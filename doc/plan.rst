@@ -498,7 +498,11 @@ falls through. The cases that need care:
   table below).
 
 Fetch reads one line a cycle, so an iteration takes one cycle for each of its
-bundles or for each line it reads, whichever count is larger. A body of
+bundles or for each line it reads, whichever count is larger. This holds when
+the first bundle of the body lies in one line, as in every body that starts
+at word 0. When it spans two lines, both lines must wait in the line queue for
+the loop-back, and an iteration can take longer (bundles of 4, 1 and 3 words
+from word 1 take 3.5 cycles on average). The results are the same. A body of
 four-word bundles therefore runs at full rate only when it starts at word 0 of
 a line. Otherwise a body of N four-word bundles spans N+1 lines and issues N
 bundles in N+1 cycles. For example an unaligned one-bundle FIR loop issues one
@@ -528,7 +532,7 @@ AL issues no bundle.
    * - count-0 skip
      - 3 bubbles, 4 if the bundle after the body spans two lines
    * - loop entry after fetch has passed the end line, or with a loop-back already predicted
-     - 3 bubbles, 4 if the first body bundle spans two lines
+     - 3 bubbles, 4 if the first body bundle spans two lines. An entry whose end word lies in the LOOP's own line always refetches. Fetch runs at most four lines ahead of AL, so an entry whose end lies more than four lines after the LOOP's line never does, and in between either cost can occur.
    * - any other loop entry
      - none
    * - aligned body of N four-word bundles
@@ -603,13 +607,22 @@ In the FIR loop each data macro is busy every other cycle, which leaves room
 for a fill half on every macro about every second cycle. The workload run
 measures ``macs_per_cycle`` with and without fill traffic.
 
-==================================  ============  ==================
-figure (bench run ``workload``)     three slots   two slots
-==================================  ============  ==================
-``macs_per_cycle``, no fill         6.00          4.00
-``macs_per_cycle``, with fill       6.00          4.00
-``fill_beats_per_cycle``            0.33          0.33
-==================================  ============  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - figure (bench run ``workload``)
+     - three slots
+     - two slots
+   * - ``macs_per_cycle``, no fill
+     - 6.00
+     - 4.00
+   * - ``macs_per_cycle``, with fill
+     - 6.00
+     - 4.00
+   * - ``fill_beats_per_cycle``, with 240 fill requests (40% reads, 60% writes) to random rows 64 to 199 of banks X and Y, 0 or 1 idle cycles between requests, ``fill_rsp_ready`` always high
+     - 0.33
+     - 0.33
 
 The three-slot figures are from the RTL with ``MAC_SLOTS = 3``, before the
 size was set. The two-slot figures are from the sign-off run ``signoff-5r``,
