@@ -179,7 +179,7 @@ offset  register        access  reset value       bits
 0x00C   ``IRQ_ENABLE``  RW      0                 0 enable
 0x010   ``CYCLES``      R       0                 ``[31:0]`` cycle count
 0x014   ``ID``          R       0x52494745        ``[31:0]``
-0x018   ``REVISION``    R       0x00010301        see below
+0x018   ``REVISION``    R       0x00010400        see below
 ======  ==============  ======  ================  ======================
 
 Other offsets read 0 and ignore writes without an error, unaligned
@@ -215,9 +215,9 @@ revisions made on them, so a metal revision keeps the base release.
 bits       field           value
 =========  ==============  ===========================================
 ``31:24``  reserved        0
-``23:16``  base major      1 (release 1.3)
-``15:8``   base minor      3 (release 1.3)
-``7:0``    metal revision  0 in release 1.3, 1 in release 1.3.1
+``23:16``  base major      1 (release 1.4)
+``15:8``   base minor      4 (release 1.4)
+``7:0``    metal revision  0 (release 1.4)
 =========  ==============  ===========================================
 
 The base fields are constants of the RTL. Each metal revision bit comes from
@@ -302,16 +302,23 @@ port               ``rst_n`` low                 ``presetn`` low
 
 ``rst_n`` reaches the core at the third ``clk`` edge after it falls, so the
 fill port can still accept a request in those cycles. Such a request is
-dropped, and a read accepted then gets no response. At power-up with
-``rst_n`` low, ``fill_req_ready``, ``fill_rsp_valid``, ``fill_rsp_rdata``,
-``done`` and ``irq`` are unknown until that third edge, because the core
-reset comes from a synchronizer without reset. The minimum reset lengths are
-9 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``, derived
-in the specification, and both clocks must run during either reset. The
-first transfer after a reset may start in the first cycle in which the
-port's ready is high again. An APB transfer that began
-while ``presetn`` was low is answered in its first cycle after the reset, and
-a ``presetn`` pulse alone leaves ``STATUS`` correct from that transfer on.
+dropped, and a read accepted then gets no response. At power-up with ``rst_n``
+low, ``fill_req_ready``, ``fill_rsp_valid``, ``fill_rsp_rdata``, ``done`` and
+``irq`` are unknown until that third edge, because the core reset comes from a
+synchronizer without reset. The minimum reset lengths are 9 ``clk`` cycles for
+``rst_n`` and 4 ``pclk`` cycles for ``presetn``, derived in the specification,
+and both clocks must run during either reset. The first transfer after a reset
+may start in the first cycle in which the port's ready is high again. An APB
+access phase that is still pending when the APB reset ends, because the
+transfer began while ``presetn`` was low or the reset cut it, is answered
+without an error. The APB side leaves reset at the second ``pclk`` edge after
+``presetn`` rises, decodes the held phase in its first cycle out of reset and
+raises ``apb_pready`` in the next, so the transfer ends at the fourth edge. A
+read returns the register. A write changes nothing, so it gives no command,
+writes no register and does not load the launch registers. A START launched
+before the reset still runs with its launch values or is dropped, as given
+under Where requests meet. A ``presetn`` pulse alone leaves ``STATUS`` correct
+from the first transfer after it.
 
 
 Where requests meet

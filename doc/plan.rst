@@ -70,8 +70,12 @@ prefix adder with its carry-in, the clamp and the extraction.
 Bypass selects are computed in DE by comparing the bundle's read addresses with
 the write addresses of the bundle in E3, and they are registered. In RD the
 read path is then the 16:1 read mux, a 6:1 bypass mux driven from flops and the
-wire to the operand register. These paths form their own timing group (the
-operand registers are named ``*operand*`` in ``u_regfile``).
+wire to the operand register. The LS0 and LS1 store-data ports use the same
+read and bypass muxes, and their outputs (``rd_ls_store_data_0`` and
+``rd_ls_store_data_1``) feed the store request and the data SRAM wrappers.
+Every read and bypass path forms its own timing group ``regfile``, defined as
+the paths to the operand registers (named ``*operand*`` in ``u_regfile``) and
+the paths through the two store-data nets.
 
 
 Instruction set
@@ -736,9 +740,11 @@ status synchronizers have no reset. A run in progress continues, because the
 core works from its own copy of the configuration. A START in flight when
 ``presetn`` falls is either executed with its launch values or dropped,
 depending on whether its toggle change reaches the core side before the mask.
-While ``presetn`` is low APB accepts no transfer, and a transfer that began
-during the reset is answered in its first cycle after it. Such a transfer does
-not reload the launch registers.
+While ``presetn`` is low APB accepts no transfer. How a transfer that is
+still pending when the reset ends is answered is given in the interface
+document (Resets at the ports). For that, the APB unit acts on a write only in
+its setup phase, since after a reset the cleared ``apb_pready`` makes a held
+access phase look like a transfer not yet answered.
 
 Minimum lengths
 ---------------

@@ -3,7 +3,7 @@
 
 module rigel_tb;
 
-  localparam int RECORDS = 16384;
+  localparam int RECORDS = 32768;
 
   localparam logic [7:0] K_WRITE = 8'h01;
   localparam logic [7:0] K_READ = 8'h02;
@@ -406,13 +406,9 @@ module rigel_tb;
     apb_after_reset = 1'b1;
   end
 
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                              input logic [3:0] strobes, output logic [31:0] rdata,
-                              output logic error, output bit completed);
-    int waits = 0;
-    completed = 1'b0;
-    rdata = '0;
-    error = 1'b0;
+  // Setup phase, then the first access cycle
+  task automatic apb_setup(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                           input logic [3:0] strobes);
     @(negedge apb_clock);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -422,6 +418,16 @@ module rigel_tb;
     apb_pstrb = write ? strobes : 4'h0;
     @(negedge apb_clock);
     apb_penable = 1'b1;
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [3:0] strobes, output logic [31:0] rdata,
+                              output logic error, output bit completed);
+    int waits = 0;
+    completed = 1'b0;
+    rdata = '0;
+    error = 1'b0;
+    apb_setup(write, address, wdata, strobes);
     forever begin
       @(posedge apb_clock);
       if (!presetn) begin
@@ -494,6 +500,40 @@ module rigel_tb;
     end
   endtask
 
+  // Unlike apb_transfer, this master keeps its transfer up through presetn until pready, as APB
+  // allows. It counts the pclk edges from the release of presetn to the answer.
+  task automatic apb_held_transfer(input bit write, input logic [11:0] address,
+                                   input logic [31:0] wdata, input logic [3:0] strobes,
+                                   output logic [31:0] rdata, output logic error,
+                                   output int edges);
+    int waits = 0;
+    edges = 0;
+    rdata = '0;
+    error = 1'b0;
+    apb_setup(write, address, wdata, strobes);
+    forever begin
+      @(posedge apb_clock);
+      if (presetn) begin
+        edges++;
+      end
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits == 100) begin
+        fail($sformatf("APB access to 0x%03h held through presetn never completed", address));
+        edges = -1;
+        break;
+      end
+    end
+    @(negedge apb_clock);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_after_reset = 1'b0;
+  endtask
+
   task automatic wait_status(input logic [31:0] value, input logic [31:0] mask, input int limit);
     logic [31:0] status;
     for (int attempt = 0; attempt < limit; attempt++) begin
@@ -513,6 +553,15 @@ module rigel_tb;
   int runs = 0;
   real fill_rate;
   longint start_cycle;
+
+  // Every start clears done, so a falling done marks a run
+  int run_starts = 0;
+
+  always @(negedge done) begin
+    if (ports_judged) begin
+      run_starts++;
+    end
+  end
 
   task automatic start_core(input int start_word, input logic error_expected);
     apb_write(START_PC, 32'(start_word), 4'hF, 1'b0);
@@ -878,6 +927,112 @@ module rigel_tb;
     end
   endtask
 
+  // presetn falls before the setup phase of a held transfer (phase 0), in its setup cycle (1) or
+  // in its access cycle (2), and the held access phase must be answered without an error in the
+  // first cycle after the release. That is the fourth pclk edge after presetn rises: two for the
+  // release synchronizer, one that decodes the access phase and one that takes the answer. A write
+  // must start nothing, and a START launched before the reset either runs or is dropped.
+  task automatic held_reset(input logic [11:0] address, input logic [63:0] setting,
+                            input logic [9:0] counter_row);
+    bit write = setting[36];
+    bit may_run = setting[37];
+    int phase = int'(setting[39:38]);
+    int length = int'(setting[43:40]);
+    int skip = int'(setting[47:44]);
+    real delay = real'(setting[55:48]) / 10.0;
+    string name;
+    logic [31:0] count_before;
+    logic [31:0] rdata;
+    logic error;
+    int edges;
+    int starts;
+    bit done_before;
+    bit irq_before;
+    real fall;
+    name = $sformatf("held read of 0x%03h (phase %0d)", address, phase);
+    if (write) begin
+      name = $sformatf("held write of 0x%03h (phase %0d)", address, phase);
+    end
+    if (may_run) begin
+      captured.delete();
+      fill_push('{0, 1'b0, counter_row, 64'h0, 64'h0, 0, 0, 0, 0, 1'b1, 1'b0});
+      fill_sync(2000);
+      count_before = captured[counter_row][31:0];
+    end
+    starts = run_starts;
+    done_before = done;
+    irq_before = irq;
+    $display("%s, presetn low for %0d pclk cycles at clk cycle %0d", name, length, cycle);
+
+    if (phase == 0) begin
+      @(posedge pclk);
+      #(delay);
+      presetn = 1'b0;
+      fall = $realtime;
+    end
+    fork
+      begin
+        repeat (skip) @(negedge pclk);
+        apb_held_transfer(write, address, setting[31:0], setting[35:32], rdata, error, edges);
+      end
+      begin
+        if (phase != 0) begin
+          @(negedge pclk);
+          if (phase == 2) begin
+            @(posedge pclk);
+          end
+          #(delay);
+          presetn = 1'b0;
+          fall = $realtime;
+        end
+        #(real'(length) * pclk_period - ($realtime - fall));
+        presetn = 1'b1;
+      end
+    join
+    if (edges != 4) begin
+      fail($sformatf("%s answered at pclk edge %0d after the release, expected 4", name, edges));
+    end
+    if (error !== 1'b0) begin
+      fail($sformatf("%s answered with pslverr after the reset", name));
+    end
+    if (!write && rdata !== setting[31:0]) begin
+      fail($sformatf("%s returned 0x%08h, expected 0x%08h", name, rdata, setting[31:0]));
+    end
+
+    // a run that the held transfer starts would begin a few clk cycles after its answer
+    wait_clk(200);
+    for (int waited = 0; !done; waited++) begin
+      if (waited == 20000) begin
+        fail($sformatf("done did not rise after the %s", name));
+        break;
+      end
+      @(negedge clk);
+    end
+    wait_clk(20);
+    starts = run_starts - starts;
+    if (starts > int'(may_run)) begin
+      fail($sformatf("%s: %0d runs started, expected at most %0d", name, starts, int'(may_run)));
+    end else if (starts == 1 && irq !== 1'b1) begin
+      fail($sformatf("%s: irq low after the launched run, which had IRQ_ENABLE set", name));
+    end else if (starts == 0 && (done !== done_before || irq !== irq_before)) begin
+      fail($sformatf("%s: done, irq went from %b%b to %b%b without a run", name, done_before,
+                     irq_before, done, irq));
+    end
+
+    // the run, if any, must be the launched program's, which counts its runs
+    if (may_run) begin
+      captured.delete();
+      fill_push('{0, 1'b0, counter_row, 64'h0, 64'h0, 0, 0, 0, 0, 1'b1, 1'b0});
+      fill_sync(2000);
+      $display("%s: %0d runs, launched program count %0d to %0d", name, starts, count_before,
+               captured[counter_row][31:0]);
+      if (captured[counter_row][31:0] - count_before != 32'(starts)) begin
+        fail($sformatf("%s: launched program counted %0d runs, done fell %0d times", name,
+                       captured[counter_row][31:0] - count_before, starts));
+      end
+    end
+  endtask
+
   // Switch the APB clock while both clk and pclk are low, so that the mux makes no edge
   task automatic scan_clocking(input bit enable, input bit apb_reset);
     pclk_hold = 1'b1;
@@ -1068,6 +1223,7 @@ module rigel_tb;
             5: crossing_reset(int'(address), int'(data[15:0]), int'(data[17:16]));
             6: start_in_reset(int'(address));
             7: scan_clocking(data[0], data[1]);
+            8: held_reset(address[11:0], data, mask[9:0]);
             default: fail($sformatf("unknown procedure %0d", aux[7:0]));
           endcase
         end

@@ -89,6 +89,16 @@ Procedures of STEP (data[15:0] is a delay in clock cycles from the START write):
        phase of the START write, then wait for done and demand irq
     7  scan_mode to data[0] with pclk stopped while it is set, and with
        data[1] presetn low for 11 clk cycles (the 80 ns minimum) after the switch
+    8  APB transfer to address held through presetn: data[36] write of
+       data[31:0] with strobes data[35:32], or a read that must return
+       data[31:0]; presetn falls data[55:48] / 10 ns after a pclk rising edge
+       and data[47:44] pclk cycles before the setup phase (data[39:38] = 0),
+       that many ns into the setup cycle (1) or after the edge that ends the
+       setup phase (2), and stays low for data[43:40] pclk cycles. The access
+       phase must be answered without an error at the fourth pclk edge after
+       the release. No run may start, or with data[37] one run of the START
+       launched before the reset, whose program counts its runs in the low word
+       of fill row mask[9:0], and irq must then rise with done
 """
 
 import argparse
@@ -123,10 +133,11 @@ CTRL, STATUS, START_PC, IRQ_ENABLE, CYCLES, ID = 0x000, 0x004, 0x008, 0x00C, 0x0
 REVISION = 0x018
 READ_ONLY = (STATUS, CYCLES, ID, REVISION)
 RIGEL_ID = 0x52494745
-BASE_RELEASE = 0x00010300
-METAL_REVISION = 0x01
+BASE_RELEASE = 0x00010400
+METAL_REVISION = 0x00
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
+RECORDS = 32768
 
 DUMP = """
 # dump
@@ -205,6 +216,9 @@ class Bench:
 
     def write(self, folder=CASES):
         self.record("END")
+        records = sum(not line.startswith("//") for line in self.lines)
+        if records > RECORDS:
+            raise RuntimeError(f"{self.name}: {records} records, the bench holds {RECORDS}")
         path = os.path.join(folder, f"{self.name}.hex")
         with open(path, "w") as handle:
             handle.write("\n".join(self.lines) + "\n")
@@ -1026,8 +1040,90 @@ def case_resets():
                 bench.machine.reset()
             bench.run()
             bench.check_changed()
+
+    held_transfers(bench)
     bench.check_all(program=True)
     return bench
+
+
+ENTRY_COUNTERS = {0x000: 440, 0x100: 442, 0x200: 444}
+
+
+def held_reset(bench, offset, value, strobes=0xF, write=True, phase=0, length=4, delay=2.5,
+               skip=0, launched=None):
+    setting = (value | (strobes << 32) | (write << 36) | ((launched is not None) << 37)
+               | (phase << 38) | (length << 40) | (skip << 44) | (round(10 * delay) << 48))
+    row = x_row(ENTRY_COUNTERS[launched] // 2) if launched is not None else 0
+    bench.record("STEP", offset, aux=8, data=setting, mask=row)
+
+
+def after_held_reset(bench, done_irq, launched=None):
+    """APB registers at reset values, the ports as given and no run from any entry but the launched one."""
+    if done_irq is None:
+        bench.record("PORTS", data=0b01, mask=0b01)
+        bench.apb_read(STATUS, 0b00010, 0x17)
+    else:
+        bench.record("PORTS", data=done_irq, mask=0b11)
+        bench.apb_read(STATUS, done_irq << 1 & 0b10 | done_irq << 2 & 0b1000, 0x1F)
+    bench.apb_read(START_PC, 0)
+    bench.apb_read(IRQ_ENABLE, 0)
+    for entry, word in ENTRY_COUNTERS.items():
+        if entry != launched:
+            bench.record("READ", x_row(word // 2), data=bench.row_value(word // 2), mask=MASK64)
+    bench.record("SYNC")
+
+
+def held_transfers(bench):
+    """A master that keeps its transfer up through presetn, against the entry points of entry_count.s."""
+    bench.program("entry_count.s")
+    bench.apb_write(IRQ_ENABLE, 1)
+    bench.run(0x200)
+    bench.check_changed()
+    bench.record("PORTS", data=0b11, mask=0b11)
+
+    # START write begun in the reset, with launch values 0x200 and 1 from the run before
+    for length, delay, skip in ((4, 2.5, 0), (5, 7.5, 1), (6, 13.5, 0)):
+        held_reset(bench, CTRL, 0x1, 0x1, phase=0, length=length, delay=delay, skip=skip)
+        after_held_reset(bench, 0b11)
+
+    # configuration writes and reads, begun in the reset or cut by it
+    held_reset(bench, START_PC, 0x2B5, 0xF, phase=0, length=5, delay=4.5, skip=1)
+    after_held_reset(bench, 0b11)
+    bench.apb_write(START_PC, 0x155)
+    held_reset(bench, START_PC, 0x0CA, 0x3, phase=1, length=4, delay=2.5)
+    after_held_reset(bench, 0b11)
+    held_reset(bench, START_PC, 0x3C3, 0xF, phase=2, length=6, delay=12.5)
+    after_held_reset(bench, 0b11)
+    held_reset(bench, IRQ_ENABLE, 0x1, 0x1, phase=0, length=4, delay=8.5)
+    after_held_reset(bench, 0b11)
+    held_reset(bench, ID, RIGEL_ID, write=False, phase=0, length=4, delay=1.5)
+    bench.apb_write(START_PC, 0x155)
+    held_reset(bench, START_PC, 0, write=False, phase=2, length=5, delay=6.5)
+    after_held_reset(bench, 0b11)
+
+    # START write whose setup cycle the reset cuts, so its launch edge lies in the reset
+    for length, delay in ((5, 2.5), (6, 7.5)):
+        bench.apb_write(START_PC, 0x100)
+        bench.apb_write(IRQ_ENABLE, 1)
+        held_reset(bench, CTRL, 0x1, 0x1, phase=1, length=length, delay=delay)
+        after_held_reset(bench, 0b11)
+
+    # START write launched before the reset cuts its access phase: the launched run or none
+    for length, delay in ((4, 1.5), (5, 8.5), (6, 16.5), (4, 18.5)):
+        bench.apb_write(START_PC, 0x100)
+        bench.apb_write(IRQ_ENABLE, 1)
+        bench.apb_write(CTRL, 0b100)
+        bench.record("IDLE", aux=30)
+        bench.record("PORTS", data=0b01, mask=0b11)
+        held_reset(bench, CTRL, 0x1, 0x1, phase=2, length=length, delay=delay, launched=0x100)
+        after_held_reset(bench, None, launched=0x100)
+
+    # the count of the launched program is known only to the bench, so its row is written again
+    bench.forget([ENTRY_COUNTERS[0x100] // 2])
+    bench.load(bench.image, "entry_count.s again")
+    bench.program("reset_short.s")
+    bench.run()
+    bench.check_changed()
 
 
 def preserved_after_core_reset(bench):
