@@ -1064,8 +1064,8 @@ inside each macro is seen through its abstract. The integration notes
 Spare cells and metal changes
 =============================
 
-From release 1.3 on, a functional change after the base layers are fixed is
-made in metal only. The base layout carries clusters of spare cells spread
+From release 1.3 on, a functional change to a base whose layers are fixed
+can be made in metal only. The base layout carries clusters of spare cells spread
 over the standard-cell area and a metal revision field, and a later
 revision rewires them on Metal1 to Metal5 and the vias between, with every
 cell, the fill and the power grid left where they are.
@@ -1194,8 +1194,8 @@ Metal-only change
 
 Metal revisions accumulate on the routed base of their release, which stays
 the start of sign-off's ``frozen`` check. The base is built from the
-release's commit, and each revision's scripted ECO stage applies its own
-change after those before it. The stage names each spare cell it uses,
+release's commit with that commit's own flow, and each revision's scripted
+ECO stage applies its own change after those before it. The stage names each spare cell it uses,
 disconnects its inputs from their tie net, connects it to the nets of the
 change and moves the changed revision bits to their other tie cell. A spare
 cell counts as free only while all its inputs are on its cluster's tie nets
@@ -1215,36 +1215,15 @@ used, and the integration notes list the views that changed.
 Release 1.3.1
 -------------
 
-Release 1.3.1 is the first metal revision of the 1.3 base. Writes to
-``STATUS``, ``CYCLES``, ``ID`` and ``REVISION`` answer with ``apb_pslverr``,
-and the metal revision reads 1. The error flop's next state becomes
-``write_error`` or ``read_only_write``. The two never hold together, because
-``write_error`` needs the ``CTRL`` address, so one XOR of them serves as the
-OR. ``read_only_write`` is ``respond`` and ``apb_pwrite`` and one of the four
-addresses, and the addresses come from products that the read mux already
-has: ``!paddr[3:0]``, ``!paddr[7:5]``, ``!paddr[11:8]``, the ``ID`` or
-``REVISION`` select and the inverted ``STATUS`` select. The ``CYCLES``
-select is gated by DONE in the read mux, so it is built again.
-
-====================  ==================================================  ================================
-spare cell            function                                            output
-====================  ==================================================  ================================
-``spare_29_nand2_0``  ``!(!paddr[3:0] & paddr[4])``                       ``eco_cycles_high_n``
-``spare_25_nand2_0``  ``!(!paddr[7:5] & !paddr[11:8])``                   ``eco_cycles_low_n``
-``spare_29_nor2_0``   ``CYCLES`` select                                   ``eco_cycles``
-``spare_25_nor2_0``   neither ``ID``, ``REVISION`` nor ``CYCLES``         ``eco_not_id_revision_cycles``
-``spare_29_a21oi_0``  one of the four read-only addresses                 ``eco_read_only``
-``spare_29_inv_0``    ``!apb_pwrite``                                     ``eco_not_write``
-``spare_29_mux2_0``   not a write to them (``A0`` stays on the tie-high)  ``eco_not_read_only_write_data``
-``spare_25_a21oi_0``  ``read_only_write`` (``A2`` on the tie-high)        ``eco_read_only_write``
-``spare_29_xor2_0``   the error flop's new next state                     ``eco_write_error``
-====================  ==================================================  ================================
-
-The nine cells come from the two clusters nearest the error flop, about
-70 um away, and revision bit 0 moves to its tie-high cell. The change is
-written in ``flow/eco/rel131.tcl`` and applied by the stage ``6_metal``
-(``flow/scripts/metal_eco.tcl``) to the final database of the 1.3 base,
-which ``make base`` builds from release 1.3's commit in ``build/base``.
+Release 1.3.1 was made this way on the 1.3 base. Nine spare cells of the two
+clusters nearest the APB error flop built the error term for writes to the
+read-only registers, and revision bit 0 moved to its tie-high cell. The
+change file ``flow/eco/rel131.tcl``, the stage script
+``flow/scripts/metal_eco.tcl`` and ``scripts/metal_change_timing.tcl`` run at
+commit dc9c765 (tag ``v1.3.1``), whose ``make`` builds the 1.3 base from its
+own commit and applies them. They name nets of that base's netlist, so they
+hold for it alone. Release 1.4 has the same function in its RTL and a new
+base layout, and its build does not use them.
 
 
 Clocking plan
@@ -1495,6 +1474,33 @@ within 50 um a clock buffer of its own beside them and routes the changed
 nets. In ``rel12f`` it buffered three pins, the worst at 201.6 ps, on a leaf
 net with 1.0 kohm of routed wire, and the worst clock pin then read 131.5 ps
 (``runs/rel12f.rst``).
+
+The balance pads early branches at the slow corner with ``sg13g2_buf_2``,
+whose delay falls less than the tree's towards the fast corner, so a branch
+with pads can end late there. In ``rel14`` the leaves of the fill port's
+accept tree, each behind one or two pads, ended at 1.364 to 1.399 ns at the
+fast corner, where the earliest register arrived at 1.181 ns. That is a
+spread of 0.218 ns against the 0.20 ns target, with 0.348 ns at the slow
+corner. A spread stage therefore follows the clock-slew stage. The clock
+report's sessions, one corner each on the routed block's extraction, give the
+arrivals. Every leaf whose registers all end more than 0.18 ns after the
+earliest register at the fast corner loses the pad in front of it, as long as
+its earliest register stays a pad step (0.1 ns) after the earliest of all at
+the slow corner. The changed clock nets are routed again, and the clock report
+runs once more on the result. In ``rel14`` 13 leaves of the accept tree lost
+a pad, and the spreads became 0.347 ns slow and 0.181 ns fast.
+
+A hold stage comes last. The ECO rounds time both corners in one session, and
+in ``rel14`` they ended at -0.019 ns of hold at the fast corner, while a
+session with only the fast libraries, as sign-off times each corner, read
+-0.048 ns on one scan data input that the rounds' repair had left
+(RSZ-0064). That input belongs to the fill port's accept tree, so the spread
+stage raised it to +0.003 ns, still under the stage's margin. One session
+extracts at the fast corner alone and lists every
+endpoint under 20 ps of hold slack. The next puts a delay cell
+(``sg13g2_dlygate4sd1_1``) beside each listed pin, fed from the pin's old
+net, and routes the changed nets. A third extracts the result and fails on
+any hold miss left, and only then does the database go on to the final stage.
 
 ==========================================  ======================  ==================
 figure, routed and extracted                ``signoff-5r``          ``signoff-7``

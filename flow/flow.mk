@@ -26,7 +26,7 @@ define run_stage
 	mv $(2).tmp $(2)
 endef
 
-.PHONY: synth floorplan place spare cts route eco slew final gds def FORCE
+.PHONY: synth floorplan place spare cts route eco slew spread hold final gds def FORCE
 synth: $(RIGEL_BUILD)/1_synth.v
 floorplan: $(RIGEL_BUILD)/2_floorplan.odb
 place: $(RIGEL_BUILD)/3_place.odb
@@ -35,6 +35,8 @@ cts: $(RIGEL_BUILD)/4_cts.odb
 route: $(RIGEL_BUILD)/5_route.odb
 eco: $(RIGEL_BUILD)/5_eco.odb
 slew: $(RIGEL_BUILD)/5_slew.odb
+spread: $(RIGEL_BUILD)/5_spread.odb
+hold: $(RIGEL_BUILD)/5_hold.odb
 final: $(RIGEL_BUILD)/6_final.odb
 gds: $(RIGEL_BUILD)/6_final.gds
 def: $(RIGEL_BUILD)/6_final.def
@@ -66,9 +68,19 @@ $(RIGEL_STAMPS)/5_eco: $(RIGEL_STAMPS)/5_route FORCE
 	  --section "flow/settings.tcl:Clock tree"
 $(RIGEL_STAMPS)/5_slew: $(RIGEL_STAMPS)/5_eco FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(ECO_SDC) flow/scripts/clock_slew_find.tcl flow/scripts/clock_slew_fix.tcl \
-	  scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/regfile_group.tcl flow/scripts/eco_nets.tcl \
-	  --section "flow/settings.tcl:Clock slew" --section flow/settings.tcl:Routing
-$(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_slew FORCE
+	  flow/scripts/eco_place_route.tcl scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/regfile_group.tcl \
+	  flow/scripts/eco_nets.tcl --section "flow/settings.tcl:Clock slew" --section flow/settings.tcl:Routing
+$(RIGEL_STAMPS)/5_spread: $(RIGEL_STAMPS)/5_slew FORCE
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(ECO_SDC) $(VIEW_SDC) flow/scripts/clock_fast_trim.tcl flow/scripts/clock_balance.tcl \
+	  scripts/clock_report.py scripts/clock_report.tcl flow/scripts/eco_place_route.tcl scripts/extraction.tcl \
+	  flow/scripts/route_layers.tcl flow/scripts/regfile_group.tcl flow/scripts/eco_nets.tcl \
+	  --section "flow/settings.tcl:Clock spread at the fast corner" --section "flow/settings.tcl:Clock tree" \
+	  --section flow/settings.tcl:Routing
+$(RIGEL_STAMPS)/5_hold: $(RIGEL_STAMPS)/5_spread FORCE
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(ECO_SDC) flow/scripts/hold_find.tcl flow/scripts/hold_fix.tcl \
+	  flow/scripts/eco_place_route.tcl scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/regfile_group.tcl \
+	  flow/scripts/eco_nets.tcl --section flow/settings.tcl:Hold --section flow/settings.tcl:Routing
+$(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_hold FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/final.tcl scripts/extraction.tcl
 $(RIGEL_STAMPS)/6_gds: $(RIGEL_STAMPS)/6_final FORCE
 	@$(STAMP) $@ $<
@@ -134,8 +146,30 @@ $(RIGEL_BUILD)/5_slew.odb: $(RIGEL_STAMPS)/5_slew | $(RIGEL_BUILD)/5_eco.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$(RIGEL_REPORTS)/5_slew_pins.txt,flow/scripts/clock_slew_find.tcl,5_slew_find,,$(ECO_SDC))
 	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$@,flow/scripts/clock_slew_fix.tcl,5_slew,CLOCK_SLEW_PINS=$(RIGEL_REPORTS)/5_slew_pins.txt,$(ECO_SDC))
 
-$(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/5_slew.odb
-	$(call run_stage,$(RIGEL_BUILD)/5_slew.odb,$@,flow/scripts/final.tcl,6_final)
+# Leaves of clk that end late at the fast corner lose a pad. The arrivals
+# come from the clock report's sessions, one corner each, before and after.
+$(RIGEL_BUILD)/5_spread.odb: $(RIGEL_STAMPS)/5_spread | $(RIGEL_BUILD)/5_slew.odb
+	$(PYTHON) scripts/clock_report.py $(RIGEL_BUILD)/5_slew.odb --output $(RIGEL_REPORTS)/5_spread_before.txt \
+	  --threads $(RIGEL_THREADS) --work $(RIGEL_BUILD)/spread_before > $(RIGEL_LOGS)/5_spread_before.log 2>&1 \
+	  || (tail -20 $(RIGEL_LOGS)/5_spread_before.log; exit 1)
+	$(call run_stage,$(RIGEL_BUILD)/5_slew.odb,$(RIGEL_BUILD)/5_spread_fixed.odb,flow/scripts/clock_fast_trim.tcl,5_spread,CLOCK_WORK=$(RIGEL_BUILD)/spread_before,$(ECO_SDC))
+	$(PYTHON) scripts/clock_report.py $(RIGEL_BUILD)/5_spread_fixed.odb --output $(RIGEL_REPORTS)/5_spread_after.txt \
+	  --threads $(RIGEL_THREADS) --work $(RIGEL_BUILD)/spread_after > $(RIGEL_LOGS)/5_spread_after.log 2>&1 \
+	  || (tail -20 $(RIGEL_LOGS)/5_spread_after.log; exit 1)
+	cp $(RIGEL_BUILD)/5_spread_fixed.odb $@
+
+# Hold misses that the ECO rounds leave at the fast corner, timed in a session
+# of their own as sign-off times them, get a delay cell each. A third session
+# checks the result on its own extraction and fails on any miss, and only
+# then does the database become the stage's output.
+$(RIGEL_BUILD)/5_hold.odb: $(RIGEL_STAMPS)/5_hold | $(RIGEL_BUILD)/5_spread.odb
+	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_REPORTS)/5_hold_pins.txt,flow/scripts/hold_find.tcl,5_hold_find,,$(ECO_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_BUILD)/5_hold_fixed.odb,flow/scripts/hold_fix.tcl,5_hold,HOLD_PINS=$(RIGEL_REPORTS)/5_hold_pins.txt,$(ECO_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_hold_fixed.odb,$(RIGEL_REPORTS)/5_hold_left.txt,flow/scripts/hold_find.tcl,5_hold_check,HOLD_CHECK=1,$(ECO_SDC))
+	cp $(RIGEL_BUILD)/5_hold_fixed.odb $@
+
+$(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/5_hold.odb
+	$(call run_stage,$(RIGEL_BUILD)/5_hold.odb,$@,flow/scripts/final.tcl,6_final)
 
 $(RIGEL_BUILD)/6_final.def $(RIGEL_BUILD)/6_final.v: $(RIGEL_BUILD)/6_final.odb
 

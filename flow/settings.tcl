@@ -93,6 +93,18 @@ set clock_slew_limit 0.150
 set clock_slew_margin 0.015
 set clock_slew_buffer sg13g2_buf_8
 
+# Clock spread at the fast corner
+# Leaves of clk whose registers all end beyond the spread target less the
+# margin (ns) above the earliest register at the fast corner lose a pad
+set clock_fast_spread 0.20
+set clock_fast_margin 0.02
+
+# Hold
+# Endpoints under this hold slack (ns) at the fast corner, timed alone on the
+# extraction after the clock-slew stage, get a delay cell in front of them
+set hold_fix_margin 0.02
+set hold_fix_cell sg13g2_dlygate4sd1_1
+
 # Routing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 

@@ -13,6 +13,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] route_layers.tcl]
 source [file join [file dirname [info script]] regfile_group.tcl]
 source [file join [file dirname [info script]] eco_nets.tcl]
+source [file join [file dirname [info script]] eco_place_route.tcl]
 set block [ord::get_db_block]
 set group [$block findGroup regfile]
 set reports $::env(STAGE_REPORTS)
@@ -20,25 +21,9 @@ set cluster [ord::microns_to_dbu 50.0]
 
 # Listed pins by the net that feeds them
 set by_net {}
-set source [open $::env(CLOCK_SLEW_PINS)]
-while {[gets $source line] >= 0} {
-  if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  lassign $line name slew
-  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
-    error "cannot read the clock pin line: $line"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    # The database keeps the escaped form of bus brackets in names
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "no instance $inst_name in $::env(STAGE_INPUT)"
-  }
-  set iterm [$inst findITerm $pin_name]
+foreach iterm [listed_iterms $block $::env(CLOCK_SLEW_PINS)] {
   dict lappend by_net [[$iterm getNet] getName] $iterm
 }
-close $source
 
 remove_fillers
 set before [net_signatures $block]
@@ -93,38 +78,7 @@ dict for {net_name iterms} $by_net {
 puts "clock slew buffers added: $count"
 
 if {$count > 0} {
-  # New cells inside the register-file fence join its group, and only they
-  # move in legalization
-  if {[join_regfile_group $block $group [lmap inst $added {$inst getName}] 1] > 0} {
-    clamp_regfile_group $block $group $added
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  puts "nets to route: [unroute_changed_nets $block $before]"
-  global_route
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $reports/5_slew_drc.rpt -verbose 1
-  for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/5_slew_antenna.rpt] > 0} {incr round} {
-    remove_fillers
-    repair_antennas
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $reports/5_slew_drc.rpt -verbose 1
-  }
-  check_antennas -report_file $reports/5_slew_antenna.rpt
+  place_and_route_added $block $group $added $masters $before $reports/5_slew_drc.rpt $reports/5_slew_antenna.rpt
 } else {
   filler_placement $fill_cells
   global_connect
