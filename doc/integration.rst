@@ -9,15 +9,13 @@ clock pins and wires the fill port, APB, status and scan ports at the block's
 edges. Behaviour at the ports is in the interface notes, and the reasons for
 the floorplan, clocks and resets are in the specification.
 
-Every figure below names the run that made it. The block is release 1.2,
-built by ``rel12f`` (commits ad9fec0 and e4e9431, ``runs/rel12f.rst``) and
-signed off at 137 MHz by the release run ``release-1.2b``
-(``runs/release-1.2b.rst``) on that build. Release 1.2 keeps release 1.1's
-outline, macro places, pins, power grid and port budgets, and adds a 150 MHz
-grade whose setup at the slow corner is still open (see `Speed grades`_).
-Figures of release 1.1 come from its release run ``release-1.1b`` (commit
-16506da, tag ``v1.1``) and those of release 1.0 from ``int3`` and
-``signoff-9`` (see `What was run`_).
+Every figure below names the run that made it. The block is release 1.4,
+built by ``rel14`` (commits 9e4a9db and 7e53a48, ``runs/rel14.rst``) and
+signed off at 137 MHz by the release run ``release-1.4``
+(``runs/release-1.4.rst``) on that build, at commit 6592afb (tag ``v1.4``).
+Release 1.4 keeps release 1.1's outline, macro places, pins, power grid and
+port budgets, and its 150 MHz grade still has its setup at the slow corner
+open (see `Speed grades`_). Earlier releases are recorded in ``runs/``.
 
 
 Speed grades
@@ -27,11 +25,11 @@ One layout serves two grades, and the chip picks one by the SDC set it
 reads. The views, the timing models and the abstract are the same for both.
 
 =========  ========  ========================================  ==============================
-grade      ``clk``   SDC set                                    status in release 1.2
+grade      ``clk``   SDC set                                    status in release 1.4
 =========  ========  ========================================  ==============================
 137 MHz    7.30 ns   ``rigel_func.sdc``, ``rigel_shift.sdc``    signed off (``signoff/rigel.toml``)
 150 MHz    6.667 ns  ``rigel_150_func.sdc``,                    setup at the slow corner open,
-                     ``rigel_150_shift.sdc``                    -0.441 ns on 70 endpoints
+                     ``rigel_150_shift.sdc``                    -0.486 ns on 102 endpoints
 =========  ========  ========================================  ==============================
 
 The sets differ only where the period enters: the ``clk`` period, the
@@ -68,32 +66,26 @@ file                      contents
 
 The SPEF is extracted exactly as sign-off extracts it: the kit's OpenRCX rules
 with its cut resistances, and the capacitance scaled by 1.12 for the slow and
-0.88 for the fast corner. The slow and fast files of ``release-1.1b``
-equalled those of its sign-off line for line, apart from the date, as those
-of ``int3`` equalled ``signoff-9``'s; this was not compared again for 1.2. Our mode files find their
+0.88 for the fast corner. In the release run ``release-1.4`` the slow and fast files equalled
+sign-off's line for line, apart from the header. Our mode files find their
 port reference register with a helper of the sign-off tool, which the chip
 does not have, so ``make views`` chooses the register on the routed tree and
 writes its pin into each grade's ``func`` and ``shift`` files. Read with the
 netlist and SPEF alone, they reproduce sign-off's slacks (``make
-views-check`` in the release run ``release-1.2b`` against its own sign-off of
-each grade; the 1.1 figures are from ``release-1.1b`` and the 1.0 figures
-from ``int3`` against ``signoff-9``):
+views-check`` in the release run ``release-1.4`` against its own sign-off of
+each grade):
 
 ======================  ============  ===============  ===========  ==============
 mode, corner            setup, views  setup, sign-off  hold, views  hold, sign-off
 ======================  ============  ===============  ===========  ==============
-``func`` slow           +0.192 ns     +0.192 ns        +0.126 ns    +0.126 ns
-``func`` fast           +2.926 ns     +2.924 ns        +0.031 ns    +0.031 ns
-``shift`` slow          +1.772 ns     +1.772 ns        +0.126 ns    +0.126 ns
-``shift`` fast          +5.273 ns     +5.273 ns        +0.031 ns    +0.031 ns
-``func`` slow, 150      -0.441 ns     -0.441 ns        +0.126 ns    +0.126 ns
-``func`` fast, 150      +2.293 ns     +2.291 ns        +0.031 ns    +0.031 ns
-``shift`` slow, 150     +1.139 ns     +1.139 ns        +0.126 ns    +0.126 ns
-``func`` slow, 1.1      +0.107 ns     +0.107 ns        +0.170 ns    +0.170 ns
-``func`` fast, 1.1      +2.934 ns     +2.947 ns        +0.039 ns    +0.039 ns
-``func`` slow, 1.0      +0.139 ns     +0.139 ns        +0.131 ns    +0.131 ns
-``func`` fast, 1.0      +2.879 ns     +2.865 ns        +0.028 ns    +0.020 ns
-``shift`` fast, 1.0     +5.056 ns     +5.056 ns        +0.028 ns    +0.019 ns
+``func`` slow           +0.147 ns     +0.147 ns        +0.111 ns    +0.111 ns
+``func`` fast           +2.850 ns     +2.827 ns        +0.031 ns    +0.031 ns
+``shift`` slow          +1.538 ns     +1.538 ns        +0.111 ns    +0.111 ns
+``shift`` fast          +5.052 ns     +5.052 ns        +0.022 ns    +0.022 ns
+``func`` slow, 150      -0.486 ns     -0.486 ns        +0.111 ns    +0.111 ns
+``func`` fast, 150      +2.217 ns     +2.194 ns        +0.031 ns    +0.031 ns
+``shift`` slow, 150     +0.905 ns     +0.905 ns        +0.111 ns    +0.111 ns
+``shift`` fast, 150     +4.419 ns     +4.419 ns        +0.022 ns    +0.022 ns
 ======================  ============  ===============  ===========  ==============
 
 The fast figures differ a little because the reference register is chosen
@@ -107,15 +99,16 @@ Floorplan
 =========
 
 The outline is a rectangle with its long side south, used in orientation R0.
-The figures are from ``signoff-9`` (release 1.0) and hold for 1.1 and 1.2,
-but for the utilization, which is from the sign-off of ``rel12f``.
+The figures are from ``signoff-9`` (release 1.0) and hold for every later
+release, but for the utilization, which is from the sign-off of
+``release-1.4``.
 
 =====================  ==================================================
 item                   value
 =====================  ==================================================
 die (LEF ``SIZE``)     1,684.32 x 1,134.00 um (1.91 mm2)
 core                   1,664.16 x 1,111.32 um, 10.08 um in from the east and west edges and 11.34 um from the north and south
-utilization            56.6 % (cells and macros over the core; 55.2 % in 1.1, 56.8 % in 1.0)
+utilization            56.25 % (cells and macros over the core, spare cells included)
 orientation            R0 only, since the pins sit on fixed edges
 =====================  ==================================================
 
@@ -192,17 +185,16 @@ workload at the typical corner.
 =========================================  ====================  ==========================
 figure                                     value                 run
 =========================================  ====================  ==========================
-static IR drop, ``VDD``, 137 MHz           1.91 mV (0.16 %)      ``release-1.2b``
-static IR drop, ``VSS``, 137 MHz           1.39 mV (0.12 %)      ``release-1.2b``
-power on the workload, 137 MHz             27.8 mW               ``release-1.2b``
-of which clock tree                        10.3 mW               ``release-1.2b``
-of which SRAMs                             5.76 mW               ``release-1.2b``
-leakage                                    0.011 mW              ``release-1.2b``
-static IR drop, ``VDD``, 150 MHz           2.10 mV (0.17 %)      ``release-1.2b``
-static IR drop, ``VSS``, 150 MHz           1.52 mV (0.13 %)      ``release-1.2b``
-power on the workload, 150 MHz             30.4 mW               ``release-1.2b``
-of which clock tree                        11.2 mW               ``release-1.2b``
-power on the workload, 137 MHz, 1.1        25.2 mW               ``release-1.1b``
+static IR drop, ``VDD``, 137 MHz           2.15 mV (0.18 %)      ``release-1.4``
+static IR drop, ``VSS``, 137 MHz           1.82 mV (0.15 %)      ``release-1.4``
+power on the workload, 137 MHz             27.7 mW               ``release-1.4``
+of which clock tree                        10.5 mW               ``release-1.4``
+of which SRAMs                             5.76 mW               ``release-1.4``
+leakage                                    0.010 mW              ``release-1.4``
+static IR drop, ``VDD``, 150 MHz           2.35 mV (0.20 %)      ``release-1.4``
+static IR drop, ``VSS``, 150 MHz           2.00 mV (0.17 %)      ``release-1.4``
+power on the workload, 150 MHz             30.3 mW               ``release-1.4``
+of which clock tree                        11.5 mW               ``release-1.4``
 =========================================  ====================  ==========================
 
 
@@ -216,8 +208,8 @@ chip balances its tree to the block's ``clk`` pin with the insertion delay
 below. The port budgets count from the mean arrival at the registers, so the
 mean is the figure to balance against.
 
-The figures come from ``make clock-report`` on ``rel12f``, the build of
-release 1.2, with parasitics extracted as in sign-off and ``func``
+The figures come from ``make clock-report`` in the release run
+``release-1.4``, with parasitics extracted as in sign-off and ``func``
 constraints. They hold for both grades. Each
 arrival is taken midway between the early and late arrival, which removes the
 5 % OCV derate. The skew is the latest minus the earliest register of the
@@ -226,21 +218,18 @@ clock.
 ===========  ========  =========  =========  =========  =========
 clock        corner    earliest   mean       latest     skew
 ===========  ========  =========  =========  =========  =========
-``clk``      slow      2.547 ns   2.684 ns   2.908 ns   0.361 ns
-``clk``      typical   1.557 ns   1.666 ns   1.826 ns   0.269 ns
-``clk``      fast      1.014 ns   1.094 ns   1.212 ns   0.199 ns
-``pclk``     slow      0.710 ns   0.717 ns   0.724 ns   0.014 ns
-``pclk``     typical   0.441 ns   0.446 ns   0.451 ns   0.010 ns
-``pclk``     fast      0.288 ns   0.293 ns   0.296 ns   0.008 ns
+``clk``      slow      2.973 ns   3.117 ns   3.320 ns   0.347 ns
+``clk``      typical   1.827 ns   1.921 ns   2.050 ns   0.224 ns
+``clk``      fast      1.181 ns   1.254 ns   1.362 ns   0.181 ns
+``pclk``     slow      0.708 ns   0.714 ns   0.724 ns   0.016 ns
+``pclk``     typical   0.439 ns   0.443 ns   0.449 ns   0.010 ns
+``pclk``     fast      0.287 ns   0.290 ns   0.294 ns   0.007 ns
 ===========  ========  =========  =========  =========  =========
 
-The mean ``clk`` insertion delay to balance against is 2.684 ns at the slow
-corner, 1.666 ns at the typical and 1.094 ns at the fast one, for both
-grades. Release 1.1 had 2.542, 1.582 and 1.043 ns with skews of 0.393, 0.258
-and 0.183 ns, and release 1.0 2.513, 1.575 and 1.049 ns with skews of 2.249,
-1.383 and 0.894 ns. The 1.2 skews meet the 1.1 targets of 0.40 ns slow and
-0.20 ns fast, the fast one by 1 ps (``runs/rel12f.rst``); the first 1.2
-build, ``rel12d``, missed them by 5 and 3 ps (``runs/rel12d.rst``). Release 1.1 balances the
+The mean ``clk`` insertion delay to balance against is 3.117 ns at the slow
+corner, 1.921 ns at the typical and 1.254 ns at the fast one, for both
+grades. The skews meet the 1.1 targets of 0.40 ns slow and 0.20 ns fast,
+the fast one after the spread stage (``runs/rel14.rst``). The flow balances the
 gated trees against the ungated one inside the block (``doc/plan.rst``, Clock
 tree, and Repair and the ECO stage), so the skew is closed inside the block
 and needs nothing from the chip.
@@ -252,9 +241,9 @@ these clocks, but they explain why the macros' read paths have slack.
 ===========  ======================  =============================
 corner       arrival at ``A_CLK``    ahead of the ``clk`` mean
 ===========  ======================  =============================
-slow         1.603 to 1.682 ns       1.03 to 1.11 ns
-typical      0.988 to 1.051 ns       0.63 to 0.69 ns
-fast         0.646 to 0.707 ns       0.40 to 0.46 ns
+slow         1.785 to 2.139 ns       0.98 to 1.33 ns
+typical      1.105 to 1.299 ns       0.62 to 0.82 ns
+fast         0.730 to 0.842 ns       0.41 to 0.53 ns
 ===========  ======================  =============================
 
 Resets
@@ -315,19 +304,18 @@ ports                            clock       mode       input       output
 ``rst_n`` and ``presetn`` have a maximum delay of one core period from the
 pin and no hold check, since both are synchronized inside. The rows marked
 150 are the 150 MHz set's. ``scan_en`` and ``scan_mode`` are static in
-``func``. In the sign-off of ``rel12f`` every port budget was met at every
-corner in both grades, and the skew between port registers was 0.113 ns at
-the slow corner (0.088 ns in 1.1, 0.316 ns in the full sign-off of ``int3``,
-release 1.0).
+``func``. In the sign-off of ``release-1.4`` every port budget was met at
+every corner in both grades, and sign-off's skew figure for the registers on
+port paths was 0.467 ns, within its 500 ps limit for a block with macros.
 
 
 Test
 ====
 
 Every flop is a scan flop, in eight chains stitched by placement. Chain i
-runs from ``scan_in[i]`` to ``scan_out[i]``. In ``rel12f`` the chains hold
+runs from ``scan_in[i]`` to ``scan_out[i]``. In ``release-1.4`` the chains hold
 529 to 530 flops, 4,238 in all, and the scan shift simulation shifted them
-all on the final netlist (594 cycles). Release 1.1 had 497 to 498 flops.
+all on the final netlist (594 cycles). The 41 spare flops are in no chain.
 
 ==============  ==========  ===================================================
 signal          shift       function
@@ -350,99 +338,50 @@ Revisions and spare cells
 =========================
 
 From release 1.3 on, ``REVISION`` (APB 0x018) tells the chip which layout it
-holds. Its bits 23:8 give the base release (0x0103 for 1.3), and bits 7:0
-the metal revision on that base, so software reads 0x00010300 on release
-1.3. A metal revision keeps the base bytes and changes only the low byte,
+holds. Its bits 23:8 give the base release (0x0104 for 1.4), and bits 7:0
+the metal revision on that base, so software reads 0x00010400 on release
+1.4. A metal revision keeps the base bytes and changes only the low byte,
 which comes from eight tie-cell pairs in a row 50 um inside the west core
 edge, level with the APB pins.
 
-The base layout carries 43 clusters of spare cells (``spare_NN_*``), each a
+The base layout carries 41 clusters of spare cells (``spare_NN_*``), each a
 scan flop with asynchronous reset, NAND2, NOR2, two inverters, AOI21, MUX2,
 XOR2, a buffer of drive 4 and an antenna diode, with their inputs on two
 tie-low and one tie-high cell and their outputs open. The spare flops are
 held in reset, unclocked and in no scan chain. The clusters and their
 places are listed by the spare stage (``build/rigel/reports/3_spare.txt``)
-and drawn in ``runs/rel13b-spares.png``. A functional change in metal only
+and drawn in ``runs/rel14-spares.png``. A functional change in metal only
 rewires them on Metal1 to Metal5, and the specification (Spare cells and
 metal changes) says what a change that needs a register costs.
 
-Release 1.3.1 is the first metal revision of the 1.3 base, and ``REVISION``
-reads 0x00010301 on it. Its only change at the ports is that a write to
-``STATUS``, ``CYCLES``, ``ID`` or ``REVISION`` answers with ``apb_pslverr``.
-Between the two releases the GDS, the netlist, both SPEF files and both
-Liberty models changed. The abstract (LEF) and the SDC of every mode and
-grade are the same files. In the Liberty models the setup arcs of the APB
-address and control inputs grew, by up to 0.66 ns at the slow corner
-(``apb_paddr[10]``, 3.33 to 3.99 ns), because those inputs now also reach
-the error flop through the spare cells. The other APB arcs and eleven
-``fill_req_wdata`` inputs moved by a few picoseconds where the router
-changed wires near them. A chip that integrated 1.3 has to time the APB
-interface again with the 1.3.1 models.
+Release 1.4 is a new layout, so every view but the abstract changed against
+1.3.1: the GDS, the netlist, both SPEF files and both Liberty models. The
+abstract (LEF) is the same file, since outline, pins and obstructions are
+those of 1.1. At the ports, an APB access phase that is still pending when
+``presetn`` ends is answered without an error and changes nothing (the
+interface notes, Resets at the ports), and the write errors of 1.3.1 stay.
+A chip that integrated 1.3 or 1.3.1 has to time the block again with the
+1.4 models.
 
 
 What was run
 ============
 
-Release 1.3.1: the release run ``release-1.3.1``, one ``make -j2 signoff``
-from a clean clone of commit dc9c765, rebuilt the 1.3 base byte for byte
-from da0632f, applied the metal change and gave SIGNOFF PASS on ``rigel``
-with 32 checks passed, ``frozen`` among them, and SIGNOFF OPEN on
-``rigel_150`` on its setup. ``signoff run --release`` of ``rigel`` passed,
-and so did the scan shift, four-state, view and clock checks
-(``runs/release-1.3.1.rst``). ``make equiv-check`` proves the same units as
-before and does not cover the APB unit. Its new form is proven by
-sign-off's ``equiv`` (the final netlist against the synthesis of the 1.3.1
-RTL) and ``rtl`` (against the RTL), and the bench writes every read-only
-register and checks the error and the unchanged value.
-
-Release 1.3: the build ``rel13b`` was made in a clean clone (commit 1e2f46b,
-``runs/rel13b.rst``), and the release run ``release-1.3``, ``make -j2
-signoff`` on it at commit da0632f with its views and recorded figures
-committed, gave SIGNOFF PASS on ``rigel`` with 31 checks passed and SIGNOFF
-OPEN on ``rigel_150``, whose setup at the slow corner stands in
-``signoff/pending``. ``signoff run --release`` of ``rigel`` passed on its
-build, and the scan shift, four-state, view (both grades) and clock checks
-passed on it (``runs/release-1.3.rst``). ``make equiv-check`` proves the
-same units as in 1.2 and does not cover the APB unit, whose ``REVISION``
-read is tested by the bench.
-
-Release 1.2: the build ``rel12f`` was made in a clean clone (commit ad9fec0,
-then e4e9431 for the clock-slew stage, ``runs/release-1.2b.rst``), and the
-release run ``release-1.2b``, ``make -j2 signoff`` on it at commit 55c8629
-with its views and recorded figures committed, gave SIGNOFF PASS on
-``rigel`` with 31 checks passed and SIGNOFF OPEN on ``rigel_150``, whose
-setup at the slow corner stands in ``signoff/pending``. ``signoff run
---release`` of ``rigel`` passed on its build. The scan shift, four-state,
-view (both grades) and clock checks passed on it. ``make equiv-check``
-proves the changed units equal to release 1.1 under the assumptions listed
-in ``doc/weaknesses.rst``. The first 1.2 build, ``rel12d``, and its release run
-``release-1.2`` (commit 2b7044b) are recorded in ``runs/release-1.2.rst``.
-
-Release 1.1: the release run ``release-1.1b``, ``make signoff`` from a clean
-checkout of commit 16506da with the views and recorded figures of ``int9``
-committed and an empty pending list, rebuilt ``int9``'s database byte for
-byte and ended SIGNOFF PASS with 31 checks passed, ``rebuilt`` and
-``record`` among them. ``signoff run --release`` passed on its build. The
-scan shift, four-state, view and clock checks passed on it.
-
-Release 1.0:
-For ``int3`` the recording run ``signoff-9`` ran the bench, size, placement,
-routing, slack, exceptions, constraint and power checks, and every limit in
-them was met. The full sign-off run that ``make signoff`` started on the same
-database ran every check. Function, equivalence, crossings, structure,
-placement, grid, routing, antennas, DRC (862 rules, no marker), LVS, power,
-IR drop, loads and slews, clock slew, port budgets, port-register skew, and
-setup and hold in every mode and corner pass. The worst setup slack is
-0.139 ns at the slow corner and the worst hold slack 0.019 ns at the fast
-one.
-
-That run ended SIGNOFF FAIL only on the stale pending rows of commit
-92ad8a1 and on ``rebuilt``, since no views were committed then. The release
-run ``release-1.0``, a clean checkout of commit 6de8fcf with the views of
-``int3`` committed and an empty pending list, rebuilt the same database and
-ended SIGNOFF PASS with 31 checks passed, ``rebuilt`` among them, and
-``signoff run --release`` passed on its build. The scan shift, four-state,
-view and clock checks passed on the release build.
+Release 1.4: the build ``rel14`` (``runs/rel14.rst``) was recorded with
+``signoff run --record`` of each grade at 7e53a48, and the release run
+``release-1.4``, ``make -j2 signoff`` in a clean clone of 6592afb over that
+build, rebuilt no stage and gave SIGNOFF PASS on ``rigel`` with 31
+checks passed, ``rebuilt`` and ``record`` among them, and SIGNOFF OPEN on
+``rigel_150``, whose setup at the slow corner stands in ``signoff/pending``.
+``signoff run --release`` of ``rigel`` passed on the same build, and so did
+the scan shift, four-state, view (both grades) and clock checks
+(``runs/release-1.4.rst``). ``make equiv-check`` proves the units changed
+since 1.1 under the assumptions in ``doc/weaknesses.rst`` and does not cover
+the APB unit, whose 1.4 form is proven by sign-off's ``equiv`` (the final
+netlist against the synthesis of the RTL) and ``rtl`` checks. The bench
+holds APB transfers through ``presetn`` and checks their answers and that
+they change nothing. Earlier releases and their runs are recorded in
+``runs/``, one file each.
 
 Not run: timing of scan capture (``scan_mode`` high, ``scan_en`` low), which
 no mode covers, a

@@ -2,7 +2,7 @@
 Known weaknesses
 ==================
 
-Releases 1.3 and 1.3.1 sign off at 137 MHz, but some parts of the design, its proofs
+Release 1.4 signs off at 137 MHz, but some parts of the design, its proofs
 and the flow are weaker than the verdict suggests. Each point below names
 the run that shows it.
 
@@ -42,13 +42,22 @@ seed, and ``scripts/random_start_sim.py --reset-edge`` passes all 220 runs.
 The three assertion blocks added in bd21d87 repeat the same reset-seen flag
 in ``rigel_bank_port``, ``rigel_ls_request`` and ``rigel_load_queue``.
 
+The bench sees the launch registers only through the run that a START
+makes, so a held APB write that loaded them without starting a run would
+go unseen. Whether a START launched before ``presetn`` cuts its access
+phase runs or is dropped depends on how far ``pclk`` has drifted against
+``clk`` at that point of the ``resets`` run, so nothing keeps both outcomes
+covered if earlier parts of the run change (both occurred in the runs of
+b995015). ``make equiv-check`` does not cover the APB unit. Its 1.4 form is
+proven by sign-off's ``equiv`` and ``rtl`` checks only.
+
 
 Spare cells
 ===========
 
 The greedy cover stops once a new cluster would reach fewer than two bins
-of placed logic, so 102 cells at the edges of the logic are 150 to 162.7 um
-from the nearest cluster (``rel13b``).
+of placed logic, so 85 cells at the edges of the logic are 150 to 171.1 um
+from the nearest cluster (``rel14``).
 
 The clusters hold no delay cell. A spare flop joined to a scan chain adds a
 shift path that must meet hold at the fast corner without one, and a full
@@ -56,21 +65,12 @@ clock leaf, reset net or ``scan_en`` net needs a spare buffer. No change
 with a register has been tried on the layout.
 
 With no setup margin in the repair at 6.667 ns, the trial placement of
-``rel13b`` read -0.413 ns at 6.667 ns, over the 5 % gate of the 150 MHz
-grade. It reads positive at 7.30 ns, and the ECO rounds closed the block
-with +0.444 ns.
+``rel14`` read -0.336 ns at 6.667 ns, 3 ps over the 5 % gate of the 150 MHz
+grade. The ECO rounds closed the block at 7.30 ns with +0.147 ns.
 
-The spreads of 1.3 have margin at both corners (47 ps slow and 22 ps fast
-in ``rel13b``) with the tree scripts of 1.2. The late end moved to
-``u_mac0``'s E3 destination registers, and a new layout can lose the margin
-again. The mean arrival rose by 0.2 ns, and the SRAM clock lead with it, to
-1.03 to 1.24 ns at the slow corner.
-
-The change of release 1.3.1 names nets of the base netlist (``_25017_`` and
-the like), so it holds only for the base built exactly from release 1.3's
-commit, and the metal stage stops on a net it cannot find. It also needed
-the router to touch one net beyond the 26 it changed, and the ``pclk``
-arrivals moved by 3 to 4 ps for a reason we did not trace (``rel131``).
+The kept change of release 1.3.1 names nets of the 1.3 base netlist
+(``_25017_`` and the like), so it holds only for that base, built from
+release 1.3's commit at dc9c765, and its stage stops on a net it cannot find.
 
 
 Timing closure
@@ -83,7 +83,10 @@ by up to 1.8 ns in ``rel12d``. At 6.667 ns the rounds diverged there
 incremental route stopped congested. The rounds therefore close 7.30 ns only
 and leave the 150 MHz paths as repair and routing left them, which moves the
 150 MHz figure from build to build (-0.309 ns in ``rel12d``, -0.441 ns in
-``rel12f``). A sizing-only repair at 6.667 ns ran without OpenROAD's crash
+``rel12f``, -0.189 ns in ``rel13b``, -0.486 ns in ``rel14``). In ``rel14``
+the worst path of both grades is a store-data bypass of the ``regfile``
+group, from LS slot 0's write-back register across the block to
+``dx1.wdata_q`` by the west edge, +0.147 ns at 7.30 ns. A sizing-only repair at 6.667 ns ran without OpenROAD's crash
 only inside ``global_route -start_incremental``, and its buffering moves
 stopped with RSZ-0074 (``rel12d``). The clean rebuild ``release-1.2c``
 repeated the rounds of ``rel12f`` to the last digit, but nothing guarantees
@@ -98,25 +101,32 @@ can stop on one path with the rest unrepaired, and it strings runs of about
 Clock tree
 ==========
 
-The tree is balanced at the slow corner only, at the tree stage on placement
+The tree is balanced at the slow corner, at the tree stage on placement
 estimates and in the first ECO round on the extraction. Its pad chains and
 most delay buffers are ``sg13g2_buf_2``, whose delay falls less than the
 tree's towards the fast corner. The extraction moves whole trees against
-each other by up to 0.2 ns (``int5`` to ``int7``).
+each other by up to 0.2 ns (``int5`` to ``int7``). The spread stage only
+takes pads out of leaves that end late at the fast corner. It cannot help a
+leaf without a pad, and it does not add pads to early ones. In ``rel14`` it
+took 13 pads out of the fill port's accept tree and brought the fast spread
+from 0.218 to 0.181 ns.
 
-The fast-corner spread meets its 0.20 ns target by 1 ps (0.199 ns in
-``rel12f``, again in ``release-1.2c``). The balance on the extraction pads
-early branches and takes back only pads that the tree stage put in, so a
-gated tree that ends late behind its own leaves stays late. In ``rel12f``
-the late end at both corners is ``u_mac1``'s accumulator gate 0.
+The ECO rounds time both corners in one session. In ``rel14`` their hold at
+the fast corner read 29 ps better than a session with the fast libraries
+alone (-0.019 against -0.048 ns), and their repair left that endpoint
+(RSZ-0064). The hold stage mends what the one-corner session finds, with a
+delay cell a pin, and the worst hold is +0.022 ns on a scan hop in shift
+mode (``rel14``). Hold cells rose from 420 in ``rel13b`` to 701, 494 of them
+on scan hops, and we did not trace the cause.
 
-The worst hold slack, +0.031 ns at the fast corner, is on SRAM input paths
-(``pb1.sram/A_DIN`` in ``release-1.2b``), which the tree stage leaves to the
-later hold repairs.
+Sign-off's port skew rose from 0.134 ns in ``rel13b`` to 0.467 ns, against
+its limit of 500 ps with macros. The spread stage moved the accept tree's
+registers, which take the fill port's inputs, earlier, and we did not
+measure its share of the rise.
 
 SRAM taps are chosen with an estimate of 0.2 ps per um of wire, so the
-macros' lead lands between 0.96 and 1.07 ns at the slow corner instead of
-1.0 ns (``rel12f``). The placement estimate charges clock wires 2.49 ohm/um,
+macros' lead lands between 0.98 and 1.33 ns at the slow corner instead of
+1.0 ns, the most on ``dx1`` (``release-1.4``). The placement estimate charges clock wires 2.49 ohm/um,
 1.6 to 4 times the 0.63 to 1.54 ohm/um of the routed Metal3 to Metal5 wires,
 so the tree stage sees the long SRAM tap wires as slower than they are
 (``rel12d``).
@@ -129,17 +139,14 @@ nets draw wires of up to 920 um (``cts-15``).
 Size and power
 ==============
 
-Utilization is 56.6 % against the 55 to 57 % goal, 0.4 points under its
-ceiling, after the new flops of the 1.2 RTL and the larger repair at
-6.667 ns (``release-1.2b``).
+Utilization is 56.25 % against the 55 to 57 % goal, 0.75 points under its
+ceiling (``rel14``).
 
-Power on the workload at 137 MHz rose from 25.2 mW in ``release-1.1b`` to
-27.8 mW in ``release-1.2b``. The clock takes 1.4 mW of the rise (10.3
-against 8.9 mW). The 304 new select and write-hit flops sit on a gate that
-is open in every cycle without a stall, the first ECO round added 110 clock
-pads, and the mean insertion delay is 0.14 ns longer (2.684 against
-2.542 ns). The rest goes with 3.9 % more cell area (661,677 against
-636,932 um2), from those flops and from the repair aimed at 6.667 ns.
+Power on the workload at 137 MHz is 27.70 mW in ``rel14``, against 25.2 mW
+in ``release-1.1b``. The clock takes 10.53 mW of it, against 8.9 mW in 1.1.
+The 304 select and write-hit flops of 1.2 sit on a gate that is open in
+every cycle without a stall, and the mean insertion delay at the slow corner
+is 3.117 ns, against 2.542 ns in 1.1.
 
 
 Flow and hand-off
@@ -151,4 +158,8 @@ inputs of those stages and rebuild them. The flow times the typical corner
 in that stage only (``rel12f``).
 
 The abstract has not been tried in a chip-level route, and scan capture is
-timed in no mode. Neither was run in ``release-1.2b`` or ``release-1.2c``.
+timed in no mode. Neither was run for any release.
+
+The build ``rel14`` ran to the clock-slew stage at 9e4a9db and on from
+there at 7e53a48, in one folder, and was not repeated from one commit in one
+go.

@@ -89,3 +89,5 @@ rel13b,1e2f46b,"clean clone; repair margin 0 ns; signoff --record of both grades
 rel131,dbaa1e4,"metal-only change on the rel13b base (6_metal); signoff --record of both grades: rigel SIGNOFF PASS with frozen passing (0 cells added, removed, resized or moved, 27 nets rerouted); rigel_150 setup -0.189 ns at 6.667 ns",0.450,0.444,0.000,0.021,0,0,655548
 release-1.3,da0632f,"make -j2 signoff on the rel13b build in its clean clone (rigel SIGNOFF PASS, --release PASS; rigel_150 SIGNOFF OPEN on setup, -0.189 ns; tagged v1.3)",0.450,0.444,0.000,0.021,0,0,655548
 release-1.3.1,dc9c765,"make -j2 signoff from a clean clone in one go, 119 minutes: 1.3 base rebuilt byte for byte from da0632f, metal change applied (rigel SIGNOFF PASS with frozen, --release PASS; rigel_150 SIGNOFF OPEN on setup, -0.189 ns; tagged v1.3.1)",0.450,0.444,0.000,0.021,0,0,655548
+rel14,7e53a48,"clean clone at 9e4a9db to the clock-slew stage, then the spread and hold stages of 7e53a48 in the same folder; signoff --record of both grades at 7e53a48 (rigel SIGNOFF PASS; rigel_150 setup -0.486 ns at 6.667 ns)",0.147,0.147,0.000,0.022,0,0,656027
+release-1.4,6592afb,"make -j2 signoff in a clean clone over the rel14 build, no stage rebuilt, 26 minutes (rigel SIGNOFF PASS, --release PASS; rigel_150 SIGNOFF OPEN on setup, -0.486 ns; tagged v1.4)",0.147,0.147,0.000,0.022,0,0,656027

@@ -2,50 +2,50 @@
 
 Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened as one flat block (`rigel`) on IHP SG13G2 at 137 MHz (7.30 ns), with a 150 MHz grade (6.667 ns) on the same layout from release 1.2. It fetches 128-bit lines from a program buffer of two 256x64 SRAMs, aligns bundles of one to five 24-bit syllables and issues them to two load/store slots and two MAC slots (`MAC_SLOTS = 2`). A flop register file of 16 x 32 bits with eight read and five write ports and full bypass feeds the slots. Each MAC slot has two 16x16 lanes with two 40-bit accumulators each. Samples and coefficients sit in four 256x32 SRAMs, and a 64-bit fill port and an APB slave connect the block to the chip.
 
-**Status: releases 1.0 to 1.3 and 1.3.1 are signed off at 137 MHz. The 150 MHz grade is not signed off.** Release 1.3 (commit da0632f, tag `v1.3`) adds the `REVISION` register and 43 clusters of spare cells to the layout of 1.2's RTL. Release 1.3.1 is a metal-only revision of that layout: writes to read-only registers answer with `apb_pslverr`, and `REVISION` reads 0x00010301. Release 1.3.1 is commit dc9c765 (tag `v1.3.1`). Both gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`) in their release runs, 1.3.1 with sign-off's `frozen` check showing no change to cells, placement, pins, outline, clock tree or supply layers against the 1.3 base. `rigel_150` (`signoff/rigel_150.toml`) is SIGNOFF OPEN on both, because its setup at the slow corner misses by 0.189 ns on 19 endpoints. Release 1.2 is commit 55c8629 (tag `v1.2`), release 1.1 commit 16506da (tag `v1.1`) and release 1.0 commit 6de8fcf (tag `v1.0`).
+**Status: release 1.4 is signed off at 137 MHz, as are releases 1.0 to 1.3.1. The 150 MHz grade is not signed off.** Release 1.4 (commit 6592afb, tag `v1.4`) is a new layout. An APB access phase left pending by `presetn` is now answered without effect, the `regfile` path group holds every read and bypass path of the register file, the store-data ports included, and `REVISION` reads 0x00010400. In its release run `release-1.4` it gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`). `rigel_150` (`signoff/rigel_150.toml`) is SIGNOFF OPEN, because its setup at the slow corner misses by 0.486 ns on 102 endpoints, the worst of them store-data bypass paths of the `regfile` group. Release 1.3.1 is commit dc9c765 (tag `v1.3.1`), a metal-only revision of release 1.3 (da0632f, tag `v1.3`). Release 1.2 is commit 55c8629 (tag `v1.2`), release 1.1 commit 16506da (tag `v1.1`) and release 1.0 commit 6de8fcf (tag `v1.0`).
 
-To rebuild a release, check out its tag and run `make signoff`. For 1.3.1 that builds the 1.3 base with release 1.3's own flow from commit da0632f in `build/base/source`, applies the metal change (`flow/eco/rel131.tcl`) in the stage `6_metal`, and signs the result off. The builds are recorded in `runs/rel13b.rst` and `runs/rel131.rst`, and the release runs in `runs/release-1.3.rst` and `runs/release-1.3.1.rst`. The release run of 1.3.1, one `make -j2 signoff` from a clean clone, rebuilt the 1.3 base byte for byte.
+To rebuild a release, check out its tag and run `make signoff`. The build of 1.4 is recorded in `runs/rel14.rst` and its release run in `runs/release-1.4.rst`. The 1.3.1 metal change (`flow/eco/rel131.tcl`, `flow/scripts/metal_eco.tcl`, `scripts/metal_change_timing.tcl`) stays in the tree outside the build and CI. It runs at commit dc9c765, whose `make signoff` builds the 1.3 base from da0632f and applies it.
 
-Placement, the tree and routing aim at 6.667 ns, and the ECO rounds close 7.30 ns, because at 6.667 ns they diverged. From 1.3 on the repair at 6.667 ns has no setup margin, which makes room for the spare cells in the utilization band.
+Placement, the tree and routing aim at 6.667 ns, and the ECO rounds close 7.30 ns, because at 6.667 ns they diverged. After the rounds, a spread stage trims pads from clock leaves that end late at the fast corner, and a hold stage mends the last fast-corner hold misses, each timed one corner a session as sign-off times it.
 
 Open work:
 
-- The 150 MHz setup stands in `signoff/pending` after three attempts. The register-file write hits limit it in 1.3.
+- The 150 MHz setup stands in `signoff/pending` after three attempts. The store-data bypass from the LS0 write-back register into the data SRAM wrappers limits it in 1.4.
 
 Known weaknesses of the design, the flow and the equivalence proofs (with their assumptions), each with the run that shows it, are listed in *Known weaknesses* in `doc/`.
 
-![Release 1.3, build rel13b, units coloured by module](runs/rel13b.png)
+![Release 1.4, build rel14, units coloured by module](runs/rel14.png)
 
-The spare clusters of 1.3 and the nine cells that 1.3.1 uses are in `runs/rel131-spares.png`.
+The spare clusters of 1.4 are in `runs/rel14-spares.png`.
 
 ## Targets and results
 
-Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`), for 1.3 the release run `release-1.3` of build `rel13b` (tag `v1.3`), and for 1.3.1 the release run `release-1.3.1` (tag `v1.3.1`). Figures for the 150 MHz grade are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
+Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`), for 1.3 the release run `release-1.3` of build `rel13b` (tag `v1.3`), for 1.3.1 the release run `release-1.3.1` (tag `v1.3.1`), and for 1.4 the release run `release-1.4` of build `rel14` (tag `v1.4`). Figures for the 150 MHz grade are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
 
-| target | specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.3.1 |
-|---|---|---|---|---|---|---|
-| setup, slow corner | >= 0 at 7.30 ns (6.667 ns) | +0.139 ns | +0.107 ns | +0.192 ns (-0.441 ns, open) | +0.444 ns (-0.189 ns, open) | +0.444 ns (-0.189 ns, open) |
-| placed trial design | WNS within 5% of the period | -0.192 ns (`place-7`) | -0.078 ns | (-0.063 ns, `rel12d`) | (-0.413 ns, missed) | the 1.3 base |
-| hold, every mode and corner | >= 0 | +0.019 ns | +0.039 ns | +0.031 ns | +0.021 ns | +0.021 ns |
-| `clk` spread, slow / fast | at most 0.40 / 0.20 ns from 1.1 | 2.249 / 0.894 ns | 0.393 / 0.183 ns | 0.361 / 0.199 ns | 0.353 / 0.178 ns | the 1.3 tree |
-| hold buffers | near 1.1's count | 1,728 | 633 | 559 | 420 | 420 |
-| scan shift at 40 ns, eight chains | balanced within one flop | +1.130 ns, 497 to 498 flops | +1.232 ns | +1.772 ns (+1.139 ns), 529 to 530 flops | +1.503 ns (+0.870 ns) | +1.503 ns (+0.870 ns) |
-| APB clock, 20 ns, asynchronous | crossings within one core period | met | met | met | met | met |
-| port budgets | fill 2.9, done and irq 3.7, APB 9 ns | met | met | met | met | met |
-| clock slew, typical corner | 150 ps | met | met | 131 ps | 99 ps | 99 ps |
-| loads and slews | Liberty limits | met | met | met | met | met |
-| outline | about 1.5:1, long side south, frozen | core 1,664 x 1,111 um (1.50:1) | the same | the same | the same | the same |
-| utilization | 55 to 57% | 56.8% | 55.2% | 56.6% | 56.2% (55.8% without spare cells) | 56.2% |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met | met | met |
-| static IR drop per rail | 2% | 0.110% | 0.180% | 0.160% (0.175%) | 0.150% (0.164%) | 0.150% |
-| DRC, LVS | no marker, no error | met | met | met | met | met |
-| throughput, FIR loop | 4.0 MACs a cycle | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 |
-| `regfile` path group, slack | own path group | reported | reported | +1.916 ns (+1.283 ns) | +2.051 ns (+1.418 ns) | +2.051 ns |
-| global-route overflow over the register file | none | 0 | 0 | 0 | 0 | the 1.3 base |
-| logic cells | about 32,000 | 30,025 | 30,025 | 29,633 | 29,601 | 29,664 |
-| base layers against 1.3 | metal-only change | | | | | unchanged (`frozen` passes, 27 nets rerouted) |
-| power on the workload | no limit | 26.6 mW | 25.2 mW | 27.8 mW (30.4 mW) | 27.0 mW (29.5 mW) | 27.0 mW (29.5 mW) |
-| spare cells | clusters within about 150 um of every cell | none | none | none | 43 clusters, 559 cells, 7,412 um2, farthest cell 162.7 um | 9 used, 378 of 387 gates and flops left |
+| target | specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.3.1 | 1.4 |
+|---|---|---|---|---|---|---|---|
+| setup, slow corner | >= 0 at 7.30 ns (6.667 ns) | +0.139 ns | +0.107 ns | +0.192 ns (-0.441 ns, open) | +0.444 ns (-0.189 ns, open) | +0.444 ns (-0.189 ns, open) | +0.147 ns (-0.486 ns, open) |
+| placed trial design | WNS within 5% of the period | -0.192 ns (`place-7`) | -0.078 ns | (-0.063 ns, `rel12d`) | (-0.413 ns, missed) | the 1.3 base | (-0.336 ns, missed) |
+| hold, every mode and corner | >= 0 | +0.019 ns | +0.039 ns | +0.031 ns | +0.021 ns | +0.021 ns | +0.022 ns |
+| `clk` spread, slow / fast | at most 0.40 / 0.20 ns from 1.1 | 2.249 / 0.894 ns | 0.393 / 0.183 ns | 0.361 / 0.199 ns | 0.353 / 0.178 ns | the 1.3 tree | 0.347 / 0.181 ns |
+| hold buffers | near 1.1's count | 1,728 | 633 | 559 | 420 | 420 | 701 |
+| scan shift at 40 ns, eight chains | balanced within one flop | +1.130 ns, 497 to 498 flops | +1.232 ns | +1.772 ns (+1.139 ns), 529 to 530 flops | +1.503 ns (+0.870 ns) | +1.503 ns (+0.870 ns) | +1.538 ns (+0.905 ns), 529 to 530 flops |
+| APB clock, 20 ns, asynchronous | crossings within one core period | met | met | met | met | met | met |
+| port budgets | fill 2.9, done and irq 3.7, APB 9 ns | met | met | met | met | met | met |
+| clock slew, typical corner | 150 ps | met | met | 131 ps | 99 ps | 99 ps | 102 ps |
+| loads and slews | Liberty limits | met | met | met | met | met | met |
+| outline | about 1.5:1, long side south, frozen | core 1,664 x 1,111 um (1.50:1) | the same | the same | the same | the same | the same |
+| utilization | 55 to 57% | 56.8% | 55.2% | 56.6% | 56.2% (55.8% without spare cells) | 56.2% | 56.3% (55.9% without spare cells) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met | met | met | met |
+| static IR drop per rail | 2% | 0.110% | 0.180% | 0.160% (0.175%) | 0.150% (0.164%) | 0.150% | 0.179% (0.196%) |
+| DRC, LVS | no marker, no error | met | met | met | met | met | met |
+| throughput, FIR loop | 4.0 MACs a cycle | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 |
+| `regfile` path group, slack | own path group of every read and bypass path | reported | reported | +1.916 ns (+1.283 ns) | +2.051 ns (+1.418 ns) | +2.051 ns | +0.147 ns (-0.486 ns, missed), store-data ports included |
+| global-route overflow over the register file | none | 0 | 0 | 0 | 0 | the 1.3 base | 0 |
+| logic cells | about 32,000 | 30,025 | 30,025 | 29,633 | 29,601 | 29,664 | 29,526 |
+| base layers against 1.3 | metal-only change in 1.3.1 | | | | | unchanged (`frozen` passes, 27 nets rerouted) | new layout |
+| power on the workload | no limit | 26.6 mW | 25.2 mW | 27.8 mW (30.4 mW) | 27.0 mW (29.5 mW) | 27.0 mW (29.5 mW) | 27.7 mW (30.3 mW) |
+| spare cells | clusters within about 150 um of every cell | none | none | none | 43 clusters, 559 cells, 7,412 um2, farthest cell 162.7 um | 9 used, 378 of 387 gates and flops left | 41 clusters, 533 cells, 7,067 um2, farthest cell 171.1 um |
 
 The clock-tree history of 1.1, the timing closure of 1.0 and the RTL freeze are in `runs/history.rst`.
 
@@ -57,10 +57,9 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
 | command | what it does |
 |---|---|
-| `make base`, `make change-timing` | for 1.3.1: the 1.3 base from its own commit, and the timing of the paths through the nets of the metal change |
 | `make ci` | the test command: model tests, the test-case check, `signoff run --only lock,design,bench,coverage,mutants`, the equivalence checks, the flow through placement, `signoff run --early` on the placed database for both grades and the floorplan check |
 | `make equiv-check` | formal checks of the units changed since release 1.1 against 1.1 (MAC lane, aligner, decode with register file) and of the head-template fact of the line queue, each followed by a wrong module that must fail |
-| `make place`, `make route`, `make eco`, `make slew`, `make gds` | the flow to a stage, each stage redone when the content of its inputs changes |
+| `make place`, `make route`, `make eco`, `make slew`, `make spread`, `make hold`, `make gds` | the flow to a stage, each stage redone when the content of its inputs changes |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, netlist, SDC for `func` and `shift` of each grade (`rigel_*.sdc` at 137 MHz, `rigel_150_*.sdc` at 150 MHz), Liberty and SPEF for the slow and fast corners |
 | `make views-commit` | copies the abstract and the two timing models into `views/`, which sign-off compares with the built ones |
 | `make signoff` | the whole flow, the views, the full sign-off runs of `signoff/rigel.toml` (137 MHz) and `signoff/rigel_150.toml` (150 MHz) on the one build, then the scan shift, four-state, view and clock checks (`make -j2 signoff` runs the two sign-offs side by side) |
@@ -76,7 +75,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | `model/` | bit-exact Python model and assembler |
 | `tb/`, `tests/` | top-level testbench, test programs (`tests/cases/*.s`) and their generated inputs |
 | `constraints/` | SDC for the `func` and `shift` modes of each grade, and the flow's own |
-| `flow/` | ORFS synthesis settings and our OpenROAD stages: floorplan, grid, scan, placement, clock tree, routing, ECO, clock slew, final, views |
+| `flow/` | ORFS synthesis settings and our OpenROAD stages: floorplan, grid, scan, placement, spare cells, clock tree, routing, ECO, clock slew, clock spread, hold, final, views; `flow/eco/` holds the 1.3.1 metal change, which runs at dc9c765 |
 | `scripts/` | scan shift and four-state simulations, equivalence checks, extraction, view and clock checks, run excerpts |
 | `views/` | the committed abstract and timing models of the routed block, written by `make views` |
 | `signoff/` | sign-off configuration of each grade (`rigel.toml`, `rigel_150.toml`, sharing `rigel_block.toml`), the specification's limits and the open items |
