@@ -161,5 +161,6 @@ The abstract has not been tried in a chip-level route, and scan capture is
 timed in no mode. Neither was run for any release.
 
 The build ``rel14`` ran to the clock-slew stage at 9e4a9db and on from
-there at 7e53a48, in one folder, and was not repeated from one commit in one
+there at 7e53a48, in one folder. Only the stages from the clock-slew stage
+on were repeated, byte for byte, and not the build from one commit in one
 go.

@@ -126,6 +126,7 @@ on port paths, whose limit with macros is 500 ps. We did not trace how much
 of the rise from 0.134 ns comes from the spread stage, which moved the
 accept tree's registers earlier.
 
-Not run on this build: a second build of the same commits, so the ECO rounds
-and the two new stages are not shown to repeat here, and the build did not
-run from one commit in one go.
+Not run on this build: a second build of the same commits up to the
+clock-slew stage, so the ECO rounds are not shown to repeat here, and the
+build did not run from one commit in one go. The spread and hold stages
+repeated byte for byte from a copy of ``5_slew`` (``runs/release-1.4.rst``).

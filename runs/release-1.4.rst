@@ -63,6 +63,13 @@ CI: ``.ci/run`` passed in 14.7 minutes with ``RIGEL_THREADS=4`` and an empty
 HOME, in a clean clone of 6592afb where sign-off's lock check had nothing to
 compare, while the release run's sign-offs were finishing on the same machine.
 
+The stages that 7e53a48 added were repeated once: a clean clone of 6592afb
+got a copy of ``rel14``'s databases and stamps up to ``5_slew`` in a build
+folder of its own and ran ``make final RIGEL_THREADS=8`` (16 minutes). Its
+``5_spread``, ``5_hold`` and ``6_final`` databases, the final DEF and the
+final netlist have the same checksums as ``rel14``'s.
+
 What was not run: a rebuild of ``rel14`` from 6592afb in one go with
-``build/`` empty, so the release run shows that the committed files give
-the stamps of this build, and not that they give its databases again.
+``build/`` empty, so the stages up to ``5_slew`` are not shown to repeat
+for this RTL, and the release run shows only that the committed files give
+the stamps of this build.
