@@ -1,7 +1,7 @@
 # Rigel-DSP limits, from the requirements and the architecture plan
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 32000
 
 [limits]
 ir_drop_pct = 2.0

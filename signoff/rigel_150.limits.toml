@@ -2,7 +2,7 @@
 # (crossings bounded to one core period); every other limit as rigel's
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 32000
 
 [limits]
 ir_drop_pct = 2.0
