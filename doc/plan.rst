@@ -624,7 +624,7 @@ measures ``macs_per_cycle`` with and without fill traffic.
    * - ``macs_per_cycle``, with fill
      - 6.00
      - 4.00
-   * - ``fill_beats_per_cycle``, with 240 fill requests (40% reads, 60% writes) to random rows 64 to 199 of banks X and Y, 0 or 1 idle cycles between requests, ``fill_rsp_ready`` always high
+   * - ``fill_beats_per_cycle``, accepted beats over the cycles from the first to the last accepted beat, for 240 fill requests (40% reads, 60% writes, 30% of the writes with random byte strobes) to random rows 64 to 199 of banks X and Y, 0 or 1 idle cycles between requests, ``fill_rsp_ready`` always high. The requests are offered from 40 cycles after the START of the 116-iteration run, which ends 525 cycles after it, and the last beat is accepted about 240 cycles after the end of the run, with the core idle
      - 0.33
      - 0.33
 
