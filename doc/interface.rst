@@ -242,7 +242,8 @@ Errors
   strobes.
 
 Such a write is ignored whole, so no command bit in it acts. A HALT while the
-core is stopped is ignored without an error.
+core is stopped is ignored without an error. ``apb_pslverr`` is high only in a
+cycle in which ``apb_pready`` is high.
 
 Commands
 --------
@@ -308,14 +309,18 @@ low, ``fill_req_ready``, ``fill_rsp_valid``, ``fill_rsp_rdata``, ``done`` and
 synchronizer without reset. The minimum reset lengths are 9 ``clk`` cycles for
 ``rst_n`` and 4 ``pclk`` cycles for ``presetn``, derived in the specification,
 and both clocks must run during either reset. The first transfer after a reset
-may start in the first cycle in which the port's ready is high again. An APB
-access phase that is still pending when the APB reset ends, because the
-transfer began while ``presetn`` was low or the reset cut it, is answered
-without an error. The APB side leaves reset at the second ``pclk`` edge after
-``presetn`` rises, decodes the held phase in its first cycle out of reset and
-raises ``apb_pready`` in the next, so the transfer ends at the fourth edge. A
-read returns the register. A write changes nothing, so it gives no command,
-writes no register and does not load the launch registers. A START launched
+may start in the first cycle in which the port's ready is high again. APB has
+no ready while it is idle, so its first transfer may have its setup phase
+sampled at the first ``pclk`` edge after ``presetn`` rises. The APB side
+leaves reset at the second edge. A transfer whose setup phase is sampled at
+the first or second edge waits in its access phase, is decoded in the first
+cycle out of reset and ends at the fourth edge, as does one whose setup phase
+is sampled at the third edge. It acts as any other transfer, with its usual
+errors. An APB access phase that is still pending when the APB reset ends,
+because the transfer began while ``presetn`` was low or the reset cut it, also
+ends at the fourth edge, without an error. A read returns the register. A
+write changes nothing, so it gives no command, writes no register and does not
+load the launch registers. A START launched
 before the reset still runs with its launch values or is dropped, as given
 under Where requests meet. A ``presetn`` pulse alone leaves ``STATUS`` correct
 from the first transfer after it.

@@ -1,10 +1,9 @@
 // APB slave and control registers in the APB clock domain.
 // A transfer is decoded in its setup phase and answered in the next cycle, so
 // pready, pslverr and prdata are flop outputs and the access phase has no wait
-// state. An access phase still pending when the APB side leaves reset (the
-// transfer began during the reset, or the reset cut it) is answered in its
-// first cycle after the reset, without an error; a read returns the register
-// and a write changes nothing. START,
+// state. An access phase still pending when the APB side leaves reset is
+// answered in its first cycle after the reset. It acts as any transfer if its
+// setup phase came after presetn rose, and otherwise changes nothing. START,
 // HALT and IRQ_CLEAR leave through their own crossings, and we send them one
 // after another around START so that the core sees them in the written order.
 module rigel_apb_regs (
@@ -53,6 +52,8 @@ module rigel_apb_regs (
   logic        core_in_reset;
   logic        running_view;
   logic        start_pending;
+  logic [1:0]  setup_history;
+  logic        late_setup;
   logic        respond;
   logic        write_access;
   logic        ctrl_write;
@@ -118,11 +119,25 @@ module rigel_apb_regs (
   assign running_view = running_synced && !done_synced;
   assign start_pending = start_waiting || start_busy;
 
+  // Setup phases during the release
+  // The synchronizer holds the APB side in reset for the first two pclk edges
+  // after presetn rises, so a setup phase sampled there reaches the first
+  // cycle out of reset as an unanswered access phase. These flops have no
+  // reset and keep the two edges before that cycle, which tells such a
+  // transfer from one held through the reset.
+  always_ff @(posedge apb_clk) begin
+    setup_history <= {setup_history[0], apb_psel && !apb_penable};
+  end
+
+  assign late_setup = |setup_history;
+
   // Transfer decode
   // A setup phase, or an access phase left unanswered by a reset. Writes act
-  // only in the setup phase, so that such an access phase writes nothing.
+  // in the setup phase, or in that access phase if its setup came after
+  // presetn rose.
   assign respond = apb_psel && (!apb_penable || !apb_pready);
-  assign write_access = apb_psel && !apb_penable && apb_pwrite;
+  assign write_access = apb_psel && apb_pwrite
+                     && (!apb_penable || (!apb_pready && late_setup));
   assign ctrl_write = write_access && apb_paddr == APB_CTRL && apb_pstrb[0];
   assign start_bit = ctrl_write && apb_pwdata[0];
   assign halt_bit = ctrl_write && apb_pwdata[1];
