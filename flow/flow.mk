@@ -13,6 +13,7 @@ RIGEL_ORFS = $(RIGEL_BUILD)/orfs
 RIGEL_ORFS_RESULTS = $(RIGEL_ORFS)/results/ihp-sg13g2/rigel/base
 FLOW_SDC = constraints/rigel_flow.sdc
 ECO_SDC = constraints/rigel_eco.sdc
+SIZE_SDC = constraints/rigel_150_func.sdc
 STAMP = python3 flow/stamp.py
 STAGE_SCRIPTS = flow/scripts/load.tcl flow/scripts/rc.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
 
@@ -26,7 +27,7 @@ define run_stage
 	mv $(2).tmp $(2)
 endef
 
-.PHONY: synth floorplan place spare cts route eco slew spread hold final gds def FORCE
+.PHONY: synth floorplan place spare cts route eco size slew spread hold final gds def FORCE
 synth: $(RIGEL_BUILD)/1_synth.v
 floorplan: $(RIGEL_BUILD)/2_floorplan.odb
 place: $(RIGEL_BUILD)/3_place.odb
@@ -34,6 +35,7 @@ spare: $(RIGEL_BUILD)/3_spare.odb
 cts: $(RIGEL_BUILD)/4_cts.odb
 route: $(RIGEL_BUILD)/5_route.odb
 eco: $(RIGEL_BUILD)/5_eco.odb
+size: $(RIGEL_BUILD)/5_size.odb
 slew: $(RIGEL_BUILD)/5_slew.odb
 spread: $(RIGEL_BUILD)/5_spread.odb
 hold: $(RIGEL_BUILD)/5_hold.odb
@@ -66,7 +68,11 @@ $(RIGEL_STAMPS)/5_eco: $(RIGEL_STAMPS)/5_route FORCE
 	  scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/repair.tcl flow/scripts/regfile_group.tcl \
 	  flow/scripts/clock_balance.tcl --section flow/settings.tcl:Routing --section flow/settings.tcl:ECO \
 	  --section "flow/settings.tcl:Clock tree"
-$(RIGEL_STAMPS)/5_slew: $(RIGEL_STAMPS)/5_eco FORCE
+$(RIGEL_STAMPS)/5_size: $(RIGEL_STAMPS)/5_eco FORCE
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(SIZE_SDC) flow/scripts/eco_prepare.tcl flow/scripts/size.tcl flow/scripts/eco_nets.tcl \
+	  flow/scripts/eco_place_route.tcl scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/repair.tcl \
+	  flow/scripts/regfile_group.tcl --section flow/settings.tcl:Upsizing --section flow/settings.tcl:Routing
+$(RIGEL_STAMPS)/5_slew: $(RIGEL_STAMPS)/5_size FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(ECO_SDC) flow/scripts/clock_slew_find.tcl flow/scripts/clock_slew_fix.tcl \
 	  flow/scripts/eco_place_route.tcl scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/regfile_group.tcl \
 	  flow/scripts/eco_nets.tcl --section "flow/settings.tcl:Clock slew" --section flow/settings.tcl:Routing
@@ -142,9 +148,18 @@ $(RIGEL_BUILD)/5_eco.odb: $(RIGEL_STAMPS)/5_eco | $(RIGEL_BUILD)/5_route.odb
 # Register clock pins near sign-off's slew limit at the typical corner, which
 # the flow's corners do not time, get a clock buffer of their own: one session
 # extracts and lists them, the next places and routes the buffers.
-$(RIGEL_BUILD)/5_slew.odb: $(RIGEL_STAMPS)/5_slew | $(RIGEL_BUILD)/5_eco.odb
-	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$(RIGEL_REPORTS)/5_slew_pins.txt,flow/scripts/clock_slew_find.tcl,5_slew_find,,$(ECO_SDC))
-	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$@,flow/scripts/clock_slew_fix.tcl,5_slew,CLOCK_SLEW_PINS=$(RIGEL_REPORTS)/5_slew_pins.txt,$(ECO_SDC))
+# Cells on the 150 MHz grade's failing paths are upsized on the routed
+# block's extraction, in two rounds of a session that extracts and one that
+# sizes and routes.
+$(RIGEL_BUILD)/5_size.odb: $(RIGEL_STAMPS)/5_size | $(RIGEL_BUILD)/5_eco.odb
+	$(call run_stage,$(RIGEL_BUILD)/5_eco.odb,$(RIGEL_BUILD)/5_size1_prepared.odb,flow/scripts/eco_prepare.tcl,5_size1_prepare,ECO_ROUND=0,$(SIZE_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_size1_prepared.odb,$(RIGEL_BUILD)/5_size1.odb,flow/scripts/size.tcl,5_size1,SIZE_ROUND=1,$(SIZE_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_size1.odb,$(RIGEL_BUILD)/5_size2_prepared.odb,flow/scripts/eco_prepare.tcl,5_size2_prepare,ECO_ROUND=0,$(SIZE_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_size2_prepared.odb,$@,flow/scripts/size.tcl,5_size2,SIZE_ROUND=2,$(SIZE_SDC))
+
+$(RIGEL_BUILD)/5_slew.odb: $(RIGEL_STAMPS)/5_slew | $(RIGEL_BUILD)/5_size.odb
+	$(call run_stage,$(RIGEL_BUILD)/5_size.odb,$(RIGEL_REPORTS)/5_slew_pins.txt,flow/scripts/clock_slew_find.tcl,5_slew_find,,$(ECO_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_size.odb,$@,flow/scripts/clock_slew_fix.tcl,5_slew,CLOCK_SLEW_PINS=$(RIGEL_REPORTS)/5_slew_pins.txt,$(ECO_SDC))
 
 # Leaves of clk that end late at the fast corner lose a pad. The arrivals
 # come from the clock report's sessions, one corner each, before and after.

@@ -85,6 +85,12 @@ set clock_far_tap_buffer sg13g2_buf_8
 set clock_far_tap 300.0
 set delay_buffer_rules {{sg13g2_buf_2 2 100.0} {sg13g2_buf_4 4 200.0} {sg13g2_buf_8 8 400.0}}
 
+# Upsizing
+# After the ECO rounds, a sizing-only repair against the 150 MHz grade's
+# sign-off constraints, up to this setup margin (ns)
+set size_setup_margin 0.05
+set size_max_passes 10
+
 # Clock slew
 # Register clock pins whose slew at the typical corner comes within the
 # margin of sign-off's limit (ns) get a clock buffer of their own beside them

@@ -26,9 +26,10 @@ proc listed_iterms {block file} {
   return $iterms
 }
 
-# Only the added cells move, if any. Those whose centre lies inside the
-# register-file fence join its group first. The changed nets lose their wiring
-# and are routed again, with antenna repair, and the fill goes back.
+# Only the added and resized cells move, if any. Added cells whose centre
+# lies inside the register-file fence join its group first. The changed nets
+# lose their wiring and are routed again, with antenna repair, and the fill
+# goes back.
 proc place_and_route_added {block group added masters before drc_report antenna_report} {
   if {[llength $added] > 0 && [join_regfile_group $block $group [lmap inst $added {$inst getName}] 1] > 0} {
     clamp_regfile_group $block $group $added
@@ -36,7 +37,8 @@ proc place_and_route_added {block group added masters before drc_report antenna_
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $masters $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $masters $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
