@@ -179,7 +179,7 @@ offset  register        access  reset value       bits
 0x00C   ``IRQ_ENABLE``  RW      0                 0 enable
 0x010   ``CYCLES``      R       0                 ``[31:0]`` cycle count
 0x014   ``ID``          R       0x52494745        ``[31:0]``
-0x018   ``REVISION``    R       0x00010400        see below
+0x018   ``REVISION``    R       0x00010500        see below
 ======  ==============  ======  ================  ======================
 
 Other offsets read 0 and ignore writes without an error, unaligned

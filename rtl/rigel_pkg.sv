@@ -57,7 +57,7 @@ package rigel_pkg;
   // Release of the base layers (major, minor) and the metal revision on them.
   // The metal revision is set by tie cells in the layout, one pair per bit.
   localparam logic [7:0] BASE_MAJOR = 8'd1;
-  localparam logic [7:0] BASE_MINOR = 8'd4;
+  localparam logic [7:0] BASE_MINOR = 8'd5;
   localparam logic [7:0] METAL_REVISION = 8'd0;
 
   // Bundle length in words, less one
