@@ -406,6 +406,15 @@ module rigel_tb;
     apb_after_reset = 1'b1;
   end
 
+  // pslverr only with pready
+  // The APB flops run on clk in scan_mode, so the check is held to pclk outside it.
+  always @(posedge pclk) begin
+    if (ports_judged && presetn && !scan_mode && apb_pslverr === 1'b1 && apb_pready !== 1'b1) begin
+      fail($sformatf("apb_pslverr high while apb_pready is %b, paddr 0x%03h", apb_pready,
+                     apb_paddr));
+    end
+  end
+
   // Setup phase, then the first access cycle
   task automatic apb_setup(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                            input logic [3:0] strobes);
@@ -556,11 +565,18 @@ module rigel_tb;
 
   // Every start clears done, so a falling done marks a run
   int run_starts = 0;
+  longint done_fell = -1;
+  longint done_rose = -1;
 
   always @(negedge done) begin
     if (ports_judged) begin
       run_starts++;
+      done_fell = cycle;
     end
+  end
+
+  always @(posedge done) begin
+    done_rose = cycle;
   end
 
   task automatic start_core(input int start_word, input logic error_expected);
@@ -1033,6 +1049,138 @@ module rigel_tb;
     end
   endtask
 
+  // presetn rises just after pclk edge 0 and a transfer has its setup phase at edge 1, 2 or 3,
+  // while the release synchronizer still holds the APB side in reset for the first two. It must be
+  // answered at edge 4 and act as any transfer, with its usual error. A START must give exactly one
+  // run of the program at START_PC, which counts its runs in the low word of counter_row.
+  task automatic release_transfer(input logic [11:0] address, input logic [63:0] setting,
+                                  input logic [31:0] read_mask, input logic [9:0] counter_row);
+    bit start = setting[36];
+    bit error_expected = setting[37];
+    bit read = setting[38];
+    bit busy = setting[39];
+    int setup_edge = int'(setting[41:40]);
+    int length = int'(setting[47:44]);
+    string name;
+    logic [31:0] count_before;
+    logic [31:0] rdata;
+    logic [31:0] count;
+    logic error;
+    int edges;
+    int starts;
+    int waited;
+    name = $sformatf("write of 0x%03h with its setup at pclk edge %0d after the release", address,
+                     setup_edge);
+    if (read) begin
+      name = $sformatf("read of 0x%03h with its setup at pclk edge %0d after the release", address,
+                       setup_edge);
+    end
+    if (busy) begin
+      name = {name, " during a run"};
+      if (done !== 1'b0) begin
+        fail($sformatf("%s: no run in progress", name));
+      end
+    end
+    if (start) begin
+      if (done !== 1'b1) begin
+        fail($sformatf("%s: the core is not idle", name));
+      end
+      captured.delete();
+      fill_push('{0, 1'b0, counter_row, 64'h0, 64'h0, 0, 0, 0, 0, 1'b1, 1'b0});
+      fill_sync(2000);
+      count_before = captured[counter_row][31:0];
+    end
+    starts = run_starts;
+    $display("%s, presetn low for %0d pclk cycles at clk cycle %0d", name, length, cycle);
+
+    // presetn low for length pclk edges, the last of them edge 0
+    @(posedge pclk);
+    #(0.9);
+    presetn = 1'b0;
+    repeat (length) @(posedge pclk);
+    #(0.9);
+    presetn = 1'b1;
+
+    // The held master counts the edges after the setup edge up to the answer
+    repeat (setup_edge - 1) @(negedge pclk);
+    apb_held_transfer(!read, address, setting[31:0], setting[35:32], rdata, error, edges);
+    if (edges >= 0 && setup_edge + edges != 4) begin
+      fail($sformatf("%s answered at pclk edge %0d, expected 4", name, setup_edge + edges));
+    end
+    if (error !== error_expected) begin
+      fail($sformatf("%s: pslverr %b, expected %b", name, error, error_expected));
+    end
+    if (read && ((rdata ^ setting[31:0]) & read_mask) != 0) begin
+      fail($sformatf("%s returned 0x%08h, expected 0x%08h under 0x%08h", name, rdata,
+                     setting[31:0], read_mask));
+    end
+
+    // The run in progress must end as it would have without the reset. A START that reached the
+    // core would restart it and clear the counter, so CYCLES is held to the bench count of the run.
+    if (busy) begin
+      if (done !== 1'b0) begin
+        fail($sformatf("%s: the run ended before the answer", name));
+      end
+      for (waited = 0; !done; waited++) begin
+        if (waited == 20000) begin
+          fail($sformatf("done did not rise after the %s", name));
+          return;
+        end
+        @(negedge clk);
+      end
+      for (waited = 0; waited < 200; waited++) begin
+        @(negedge clk);
+        if (!done) begin
+          fail($sformatf("done fell after the %s", name));
+          break;
+        end
+      end
+      apb_read(CYCLES, count);
+      $display("%s: CYCLES %0d, done low for %0d clk cycles", name, count, done_rose - done_fell);
+      if (run_starts != starts) begin
+        fail($sformatf("%s: %0d runs started during a run", name, run_starts - starts));
+      end
+      if (longint'(count) != done_rose - done_fell) begin
+        fail($sformatf("%s: CYCLES %0d, but done was low for %0d clk cycles", name, count,
+                       done_rose - done_fell));
+      end
+      return;
+    end
+    if (!start) begin
+      return;
+    end
+
+    // one run, begun a few clk cycles after the answer
+    for (waited = 0; done && waited < 200; waited++) begin
+      @(negedge clk);
+    end
+    if (done) begin
+      fail($sformatf("%s started no run", name));
+      return;
+    end
+    for (waited = 0; !done; waited++) begin
+      if (waited == 20000) begin
+        fail($sformatf("done did not rise after the %s", name));
+        return;
+      end
+      @(negedge clk);
+    end
+    wait_clk(200);
+    starts = run_starts - starts;
+    if (starts != 1) begin
+      fail($sformatf("%s: %0d runs started, expected 1", name, starts));
+    end
+    captured.delete();
+    fill_push('{0, 1'b0, counter_row, 64'h0, 64'h0, 0, 0, 0, 0, 1'b1, 1'b0});
+    fill_sync(2000);
+    $display("%s: %0d runs, program count %0d to %0d", name, starts, count_before,
+             captured[counter_row][31:0]);
+    if (captured[counter_row][31:0] - count_before != 32'd1) begin
+      fail($sformatf("%s: the program at START_PC counted %0d runs, expected 1", name,
+                     captured[counter_row][31:0] - count_before));
+    end
+  endtask
+
   // Switch the APB clock while both clk and pclk are low, so that the mux makes no edge
   task automatic scan_clocking(input bit enable, input bit apb_reset);
     pclk_hold = 1'b1;
@@ -1224,6 +1372,7 @@ module rigel_tb;
             6: start_in_reset(int'(address));
             7: scan_clocking(data[0], data[1]);
             8: held_reset(address[11:0], data, mask[9:0]);
+            9: release_transfer(address[11:0], data, mask[63:32], mask[9:0]);
             default: fail($sformatf("unknown procedure %0d", aux[7:0]));
           endcase
         end

@@ -99,6 +99,15 @@ Procedures of STEP (data[15:0] is a delay in clock cycles from the START write):
        the release. No run may start, or with data[37] one run of the START
        launched before the reset, whose program counts its runs in the low word
        of fill row mask[9:0], and irq must then rise with done
+    9  APB write of data[31:0] with strobes data[35:32] to address, or with
+       data[38] a read that must return data[31:0] under mask[63:32], after
+       presetn has been low for data[47:44] pclk cycles and rose just after pclk
+       edge 0. The setup phase is sampled at edge data[41:40] and must be
+       answered at edge 4, with apb_pslverr as data[37]. With data[36] the write
+       is a START, and exactly one run must follow, of a program that counts its
+       runs in the low word of fill row mask[9:0]. With data[39] a run is in
+       progress, which must last past the answer and end with CYCLES equal to
+       the cycles that done was low, and no run may start
 """
 
 import argparse
@@ -133,7 +142,7 @@ CTRL, STATUS, START_PC, IRQ_ENABLE, CYCLES, ID = 0x000, 0x004, 0x008, 0x00C, 0x0
 REVISION = 0x018
 READ_ONLY = (STATUS, CYCLES, ID, REVISION)
 RIGEL_ID = 0x52494745
-BASE_RELEASE = 0x00010400
+BASE_RELEASE = 0x00010500
 METAL_REVISION = 0x00
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
@@ -1042,6 +1051,7 @@ def case_resets():
             bench.check_changed()
 
     held_transfers(bench)
+    release_transfers(bench)
     bench.check_all(program=True)
     return bench
 
@@ -1124,6 +1134,107 @@ def held_transfers(bench):
     bench.program("reset_short.s")
     bench.run()
     bench.check_changed()
+
+
+def release_write(bench, offset, value, strobes, setup_edge, length, counter=None, error=0,
+                  busy=False):
+    setting = (value | (strobes << 32) | ((counter is not None) << 36) | (error << 37)
+               | (busy << 39) | (setup_edge << 40) | (length << 44))
+    row = x_row(counter // 2) if counter is not None else 0
+    bench.record("STEP", offset, aux=9, data=setting, mask=row)
+
+
+def release_read(bench, offset, value, setup_edge, length, mask=MASK32, busy=False):
+    setting = value | (1 << 38) | (busy << 39) | (setup_edge << 40) | (length << 44)
+    bench.record("STEP", offset, aux=9, data=setting, mask=mask << 32)
+
+
+def after_entry_run(bench, entry, done_irq):
+    """The model's run from entry, then the ports, STATUS and every entry counter."""
+    before = list(bench.machine.data)
+    bench.machine.run(entry)
+    bench.record_changes(before)
+    bench.record("IDLE", aux=30)
+    bench.record("PORTS", data=done_irq, mask=0b11)
+    bench.apb_read(STATUS, done_irq << 1 & 0b10 | done_irq << 2 & 0b1000, 0x1F)
+    for word in ENTRY_COUNTERS.values():
+        bench.record("READ", x_row(word // 2), data=bench.row_value(word // 2), mask=MASK64)
+    bench.record("SYNC")
+
+
+def release_transfers(bench):
+    """Transfers whose setup phase falls in the first pclk edges after presetn rises, which act as any other."""
+    bench.program("entry_count.s")
+    entries = (0x100, 0x200)
+    index = 0
+    for length in (4, 6, 9):
+        for setup_edge in (1, 2, 3):
+            # START_PC, then the first transfer after it starts the core
+            entry = entries[index % 2]
+            index += 1
+            release_write(bench, START_PC, entry, 0x3, setup_edge, length)
+            bench.apb_read(START_PC, entry)
+            bench.apb_read(IRQ_ENABLE, 0)
+            bench.apb_write(CTRL, 0x1)
+            bench.record("WAIT_DONE")
+            after_entry_run(bench, entry, 0b01)
+
+            # START from the START_PC of the reset
+            release_write(bench, CTRL, 0x1, 0x1, setup_edge, length, counter=ENTRY_COUNTERS[0])
+            after_entry_run(bench, 0, 0b01)
+            bench.apb_read(START_PC, 0)
+
+    # IRQ_ENABLE, seen through the irq of the next run
+    for setup_edge, length in ((1, 6), (2, 9), (3, 4)):
+        release_write(bench, IRQ_ENABLE, 0x1, 0x1, setup_edge, length)
+        bench.apb_read(IRQ_ENABLE, 1)
+        bench.apb_read(START_PC, 0)
+        bench.apb_write(CTRL, 0x1)
+        bench.record("WAIT_DONE")
+        after_entry_run(bench, 0, 0b11)
+
+    # read-only registers, with their error
+    for offset, setup_edge, length in ((STATUS, 1, 4), (ID, 2, 6), (REVISION, 1, 9)):
+        release_write(bench, offset, 0x0, 0xF, setup_edge, length, error=1)
+    bench.apb_read(STATUS, 0b01010, 0x1F)
+    bench.apb_read(ID, RIGEL_ID)
+    bench.revision_read(whole=True)
+    bench.apb_write(CTRL, 0b100)
+    bench.apb_write(IRQ_ENABLE, 0)
+
+    # reads, where START_PC and IRQ_ENABLE were set before the reset and read their reset value
+    registers = (STATUS, ID, START_PC, IRQ_ENABLE)
+    index = 0
+    for length in (4, 6, 9):
+        for setup_edge in (1, 2, 3):
+            offset = registers[index % len(registers)]
+            if offset == START_PC:
+                bench.apb_write(START_PC, 0x155 + index)
+            if offset == IRQ_ENABLE:
+                bench.apb_write(IRQ_ENABLE, 1)
+            value = {STATUS: 0b00010, ID: RIGEL_ID, START_PC: 0, IRQ_ENABLE: 0}[offset]
+            release_read(bench, offset, value, setup_edge, length)
+            index += 1
+    bench.apb_read(START_PC, 0)
+    bench.apb_read(IRQ_ENABLE, 0)
+
+    # START and STATUS read during a run, which the reset does not stop
+    bench.program("apb_count.s", count=60)
+    windows = [(False, 4, 1), (False, 4, 2), (False, 4, 3), (False, 6, 2), (False, 9, 1),
+               (False, 9, 3), (True, 4, 1), (True, 6, 3), (True, 9, 2)]
+    for read, length, setup_edge in windows:
+        before = list(bench.machine.data)
+        bench.machine.run(0)
+        bench.record("START", 0)
+        if read:
+            release_read(bench, STATUS, 0b00001, setup_edge, length, busy=True)
+        else:
+            release_write(bench, CTRL, 0x1, 0x1, setup_edge, length, error=1, busy=True)
+        bench.record_changes(before)
+        bench.record("PORTS", data=0b01, mask=0b11)
+        bench.apb_read(STATUS, 0b00010, 0x1F)
+        bench.apb_read(START_PC, 0)
+        bench.check_changed()
 
 
 def preserved_after_core_reset(bench):
