@@ -1463,11 +1463,26 @@ into shapes that the detailed router stops on. As its own stage it also
 leaves the routed database untouched and reruns alone, in 11 minutes for
 ``eco-1``.
 
+The ECO rounds close 7.30 ns and leave the 150 MHz paths as routing left
+them. In ``rel14`` the worst of them, the store-data bypass from LS0's
+write-back register to ``dx1.wdata_q`` by the west edge, crossed the block
+behind a ``buf_2`` driving 218 fF, two ``buf_1`` fanout buffers and a
+``nand4_1`` in front of a long wire, which no round touched at +0.147 ns of
+137 MHz slack. An upsizing stage therefore follows the rounds. On the routed
+block's extraction and with the 150 MHz grade's sign-off constraints, a
+sizing-only repair resizes cells up to a setup margin of 0.05 ns, without
+buffering, cloning or pin swaps. Sizing keeps every wire, so the extraction
+still holds afterwards. The resized cells are legalized with every other cell
+held, their nets are routed again, and a second round repeats this on the new
+extraction. On the ECO result of ``rel14`` one round resized 36 cells and
+took the 150 MHz setup from -0.486 to -0.115 ns, and pin swaps made the
+routed result worse (``runs/size-1.rst``).
+
 The ECO's repairs do not touch the clock tree or the nets that a macro pin
 drives, so the program-buffer loads and the clock slew are repaired in
 placement and in the tree stage, as described above. The flow times the slow
 and fast corners, and sign-off limits the clock slew at the typical one, so a
-clock-slew stage follows the ECO rounds. One session extracts at the typical
+clock-slew stage follows the upsizing stage. One session extracts at the typical
 corner as sign-off does and lists every register clock pin within 15 ps of
 the 150 ps limit, and the next gives each group of such pins on one net
 within 50 um a clock buffer of its own beside them and routes the changed

@@ -6,7 +6,7 @@ Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened a
 
 To rebuild a release, check out its tag and run `make signoff`. The build of 1.4 is recorded in `runs/rel14.rst` and its release run in `runs/release-1.4.rst`. The 1.3.1 metal change (`flow/eco/rel131.tcl`, `flow/scripts/metal_eco.tcl`, `scripts/metal_change_timing.tcl`) stays in the tree outside the build and CI. It runs at commit dc9c765, whose `make signoff` builds the 1.3 base from da0632f and applies it.
 
-Placement, the tree and routing aim at 6.667 ns, and the ECO rounds close 7.30 ns, because at 6.667 ns they diverged. After the rounds, a spread stage trims pads from clock leaves that end late at the fast corner, and a hold stage mends the last fast-corner hold misses, each timed one corner a session as sign-off times it.
+Placement, the tree and routing aim at 6.667 ns, and the ECO rounds close 7.30 ns, because at 6.667 ns they diverged. After the rounds, an upsizing stage resizes cells on the failing 150 MHz paths against that grade's sign-off constraints, keeping every wire. A spread stage then trims pads from clock leaves that end late at the fast corner, and a hold stage mends the last fast-corner hold misses, each timed one corner a session as sign-off times it.
 
 Open work:
 
@@ -59,7 +59,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 |---|---|
 | `make ci` | the test command: model tests, the test-case check, `signoff run --only lock,design,bench,coverage,mutants`, the equivalence checks, the flow through placement, `signoff run --early` on the placed database for both grades and the floorplan check |
 | `make equiv-check` | formal checks of the units changed since release 1.1 against 1.1 (MAC lane, aligner, decode with register file) and of the head-template fact of the line queue, each followed by a wrong module that must fail |
-| `make place`, `make route`, `make eco`, `make slew`, `make spread`, `make hold`, `make gds` | the flow to a stage, each stage redone when the content of its inputs changes |
+| `make place`, `make route`, `make eco`, `make size`, `make slew`, `make spread`, `make hold`, `make gds` | the flow to a stage, each stage redone when the content of its inputs changes |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, netlist, SDC for `func` and `shift` of each grade (`rigel_*.sdc` at 137 MHz, `rigel_150_*.sdc` at 150 MHz), Liberty and SPEF for the slow and fast corners |
 | `make views-commit` | copies the abstract and the two timing models into `views/`, which sign-off compares with the built ones |
 | `make signoff` | the whole flow, the views, the full sign-off runs of `signoff/rigel.toml` (137 MHz) and `signoff/rigel_150.toml` (150 MHz) on the one build, then the scan shift, four-state, view and clock checks (`make -j2 signoff` runs the two sign-offs side by side) |
@@ -75,7 +75,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | `model/` | bit-exact Python model and assembler |
 | `tb/`, `tests/` | top-level testbench, test programs (`tests/cases/*.s`) and their generated inputs |
 | `constraints/` | SDC for the `func` and `shift` modes of each grade, and the flow's own |
-| `flow/` | ORFS synthesis settings and our OpenROAD stages: floorplan, grid, scan, placement, spare cells, clock tree, routing, ECO, clock slew, clock spread, hold, final, views; `flow/eco/` holds the 1.3.1 metal change, which runs at dc9c765 |
+| `flow/` | ORFS synthesis settings and our OpenROAD stages: floorplan, grid, scan, placement, spare cells, clock tree, routing, ECO, upsizing, clock slew, clock spread, hold, final, views; `flow/eco/` holds the 1.3.1 metal change, which runs at dc9c765 |
 | `scripts/` | scan shift and four-state simulations, equivalence checks, extraction, view and clock checks, run excerpts |
 | `views/` | the committed abstract and timing models of the routed block, written by `make views` |
 | `signoff/` | sign-off configuration of each grade (`rigel.toml`, `rigel_150.toml`, sharing `rigel_block.toml`), the specification's limits and the open items |
