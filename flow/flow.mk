@@ -14,6 +14,7 @@ RIGEL_ORFS_RESULTS = $(RIGEL_ORFS)/results/ihp-sg13g2/rigel/base
 FLOW_SDC = constraints/rigel_flow.sdc
 ECO_SDC = constraints/rigel_eco.sdc
 SIZE_SDC = constraints/rigel_150_func.sdc
+SHIFT_SDC = constraints/rigel_shift.sdc
 STAMP = python3 flow/stamp.py
 STAGE_SCRIPTS = flow/scripts/load.tcl flow/scripts/rc.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
 
@@ -83,7 +84,7 @@ $(RIGEL_STAMPS)/5_spread: $(RIGEL_STAMPS)/5_slew FORCE
 	  --section "flow/settings.tcl:Clock spread at the fast corner" --section "flow/settings.tcl:Clock tree" \
 	  --section flow/settings.tcl:Routing
 $(RIGEL_STAMPS)/5_hold: $(RIGEL_STAMPS)/5_spread FORCE
-	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(ECO_SDC) flow/scripts/hold_find.tcl flow/scripts/hold_fix.tcl \
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(ECO_SDC) $(SHIFT_SDC) flow/scripts/hold_find.tcl flow/scripts/hold_fix.tcl \
 	  flow/scripts/eco_place_route.tcl scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/regfile_group.tcl \
 	  flow/scripts/eco_nets.tcl --section flow/settings.tcl:Hold --section flow/settings.tcl:Routing
 $(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_hold FORCE
@@ -174,13 +175,15 @@ $(RIGEL_BUILD)/5_spread.odb: $(RIGEL_STAMPS)/5_spread | $(RIGEL_BUILD)/5_slew.od
 	cp $(RIGEL_BUILD)/5_spread_fixed.odb $@
 
 # Hold misses that the ECO rounds leave at the fast corner, timed in a session
-# of their own as sign-off times them, get a delay cell each. A third session
-# checks the result on its own extraction and fails on any miss, and only
-# then does the database become the stage's output.
+# of their own for each mode as sign-off times them, get a delay cell each.
+# Check sessions time the result on its own extraction and fail on any miss,
+# and only then does the database become the stage's output.
 $(RIGEL_BUILD)/5_hold.odb: $(RIGEL_STAMPS)/5_hold | $(RIGEL_BUILD)/5_spread.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_REPORTS)/5_hold_pins.txt,flow/scripts/hold_find.tcl,5_hold_find,,$(ECO_SDC))
-	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_BUILD)/5_hold_fixed.odb,flow/scripts/hold_fix.tcl,5_hold,HOLD_PINS=$(RIGEL_REPORTS)/5_hold_pins.txt,$(ECO_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_REPORTS)/5_hold_pins_shift.txt,flow/scripts/hold_find.tcl,5_hold_find_shift,,$(SHIFT_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_BUILD)/5_hold_fixed.odb,flow/scripts/hold_fix.tcl,5_hold,HOLD_PINS="$(RIGEL_REPORTS)/5_hold_pins.txt $(RIGEL_REPORTS)/5_hold_pins_shift.txt",$(ECO_SDC))
 	$(call run_stage,$(RIGEL_BUILD)/5_hold_fixed.odb,$(RIGEL_REPORTS)/5_hold_left.txt,flow/scripts/hold_find.tcl,5_hold_check,HOLD_CHECK=1,$(ECO_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_hold_fixed.odb,$(RIGEL_REPORTS)/5_hold_left_shift.txt,flow/scripts/hold_find.tcl,5_hold_check_shift,HOLD_CHECK=1,$(SHIFT_SDC))
 	cp $(RIGEL_BUILD)/5_hold_fixed.odb $@
 
 $(RIGEL_BUILD)/6_final.odb: $(RIGEL_STAMPS)/6_final | $(RIGEL_BUILD)/5_hold.odb

@@ -14,8 +14,15 @@ set block [ord::get_db_block]
 set group [$block findGroup regfile]
 set reports $::env(STAGE_REPORTS)
 
-# Listed endpoints
-set iterms [listed_iterms $block $::env(HOLD_PINS)]
+# Listed endpoints of every mode, each pin once
+set iterms {}
+foreach file $::env(HOLD_PINS) {
+  foreach iterm [listed_iterms $block $file] {
+    if {$iterm ni $iterms} {
+      lappend iterms $iterm
+    }
+  }
+}
 
 remove_fillers
 set before [net_signatures $block]
