@@ -175,13 +175,18 @@ $(RIGEL_BUILD)/5_spread.odb: $(RIGEL_STAMPS)/5_spread | $(RIGEL_BUILD)/5_slew.od
 	cp $(RIGEL_BUILD)/5_spread_fixed.odb $@
 
 # Hold misses that the ECO rounds leave at the fast corner, timed in a session
-# of their own for each mode as sign-off times them, get a delay cell each.
-# Check sessions time the result on its own extraction and fail on any miss,
-# and only then does the database become the stage's output.
+# of their own for each mode as sign-off times them, get a delay cell each,
+# in two rounds, because routing the first round's cells moved neighbouring
+# port paths by up to 28 ps in rel15. Check sessions time the result on its
+# own extraction and fail on any miss, and only then does the database
+# become the stage's output.
 $(RIGEL_BUILD)/5_hold.odb: $(RIGEL_STAMPS)/5_hold | $(RIGEL_BUILD)/5_spread.odb
 	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_REPORTS)/5_hold_pins.txt,flow/scripts/hold_find.tcl,5_hold_find,,$(ECO_SDC))
 	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_REPORTS)/5_hold_pins_shift.txt,flow/scripts/hold_find.tcl,5_hold_find_shift,,$(SHIFT_SDC))
-	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_BUILD)/5_hold_fixed.odb,flow/scripts/hold_fix.tcl,5_hold,HOLD_PINS="$(RIGEL_REPORTS)/5_hold_pins.txt $(RIGEL_REPORTS)/5_hold_pins_shift.txt",$(ECO_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_BUILD)/5_hold_fixed1.odb,flow/scripts/hold_fix.tcl,5_hold,HOLD_PINS="$(RIGEL_REPORTS)/5_hold_pins.txt $(RIGEL_REPORTS)/5_hold_pins_shift.txt",$(ECO_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_hold_fixed1.odb,$(RIGEL_REPORTS)/5_hold_pins2.txt,flow/scripts/hold_find.tcl,5_hold_find2,,$(ECO_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_hold_fixed1.odb,$(RIGEL_REPORTS)/5_hold_pins2_shift.txt,flow/scripts/hold_find.tcl,5_hold_find2_shift,,$(SHIFT_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_hold_fixed1.odb,$(RIGEL_BUILD)/5_hold_fixed.odb,flow/scripts/hold_fix.tcl,5_hold2,HOLD_PINS="$(RIGEL_REPORTS)/5_hold_pins2.txt $(RIGEL_REPORTS)/5_hold_pins2_shift.txt",$(ECO_SDC))
 	$(call run_stage,$(RIGEL_BUILD)/5_hold_fixed.odb,$(RIGEL_REPORTS)/5_hold_left.txt,flow/scripts/hold_find.tcl,5_hold_check,HOLD_CHECK=1,$(ECO_SDC))
 	$(call run_stage,$(RIGEL_BUILD)/5_hold_fixed.odb,$(RIGEL_REPORTS)/5_hold_left_shift.txt,flow/scripts/hold_find.tcl,5_hold_check_shift,HOLD_CHECK=1,$(SHIFT_SDC))
 	cp $(RIGEL_BUILD)/5_hold_fixed.odb $@

@@ -31,10 +31,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Names go on from an earlier round's cells
 set added {}
 set delay_master [[ord::get_db] findMaster $hold_fix_cell]
+set index 0
 foreach iterm $iterms {
-  set name hold_delay_[llength $added]
+  while {[$block findInst hold_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set name hold_delay_$index
   set net [$iterm getNet]
   set cell [odb::dbInst_create $block $delay_master $name]
   set local [odb::dbNet_create $block ${name}_net]
