@@ -281,8 +281,9 @@ the RTL changed. An entry marked (pending) has not been run yet.
        trial placement from ``t150b`` on, but it is again the worst path of
        the 150 MHz sign-off of ``rel12d`` (-0.309 ns from the registered
        hits through the priority mux), and in that of ``rel12f`` the
-       registered hits into an entry's gate enable read -0.321 ns, so this
-       fault is open at 150 MHz.
+       registered hits into an entry's gate enable read -0.321 ns. With the
+       upsizing stage of 1.5 every 150 MHz endpoint meets, these included,
+       and the grade passes at +0.058 ns on ``rel15``.
    * - R19
      - The stage table did not add up to the 191 failing endpoints and had
        no rows for the SRAM address path, the data-macro read or DE.

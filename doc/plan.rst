@@ -1510,12 +1510,17 @@ in ``rel14`` they ended at -0.019 ns of hold at the fast corner, while a
 session with only the fast libraries, as sign-off times each corner, read
 -0.048 ns on one scan data input that the rounds' repair had left
 (RSZ-0064). That input belongs to the fill port's accept tree, so the spread
-stage raised it to +0.003 ns, still under the stage's margin. One session
-extracts at the fast corner alone and lists every
-endpoint under 20 ps of hold slack. The next puts a delay cell
-(``sg13g2_dlygate4sd1_1``) beside each listed pin, fed from the pin's old
-net, and routes the changed nets. A third extracts the result and fails on
-any hold miss left, and only then does the database go on to the final stage.
+stage raised it to +0.003 ns, still under the stage's margin. For each of
+the ``func`` and ``shift`` constraints, one session extracts at the fast
+corner alone and lists every endpoint under 20 ps of hold slack. An output
+port is listed as the input of the buffer that drives it. The next session
+puts a delay cell (``sg13g2_dlygate4sd1_1``) beside each listed pin, fed
+from the pin's old net, and routes the changed nets. In ``rel15`` the shift
+mode held misses at the APB output ports, whose flops take ``clk`` through
+the clock mux and end early, and routing the first cells moved another port
+path from above the margin to -0.008 ns, so the stage runs two rounds. Check
+sessions for both modes then extract the result and fail on any hold miss
+left, and only then does the database go on to the final stage.
 
 ==========================================  ======================  ==================
 figure, routed and extracted                ``signoff-5r``          ``signoff-7``
@@ -1737,7 +1742,12 @@ Outcome
    buffers. It misses 150 MHz by 0.441 ns on 70 endpoints: the aligner's
    release select into the loop unit, the registered write hits into the
    register-file entries, and the line-queue head select
-   (``runs/rel12f.rst``).
+   (``runs/rel12f.rst``). Release 1.5 closes the grade with a fourth
+   attempt, an upsizing stage on the routed block against the 150 MHz
+   sign-off constraints after the ECO rounds (see Repair and the ECO
+   stage). It took ``rel15`` from -0.539 to +0.036 ns, and the build's
+   record runs passed both grades at +0.058 ns and +0.691 ns
+   (``runs/rel15.rst``).
 
 Model and assembler
 ===================

@@ -2,8 +2,8 @@
 Known weaknesses
 ==================
 
-Release 1.4 signs off at 137 MHz, but some parts of the design, its proofs
-and the flow are weaker than the verdict suggests. Each point below names
+Release 1.5 passes sign-off at 137 and 150 MHz on its build, but some parts of the design, its
+proofs and the flow are weaker than the verdict suggests. Each point below names
 the run that shows it.
 
 
@@ -48,16 +48,26 @@ go unseen. Whether a START launched before ``presetn`` cuts its access
 phase runs or is dropped depends on how far ``pclk`` has drifted against
 ``clk`` at that point of the ``resets`` run, so nothing keeps both outcomes
 covered if earlier parts of the run change (both occurred in the runs of
-b995015). ``make equiv-check`` does not cover the APB unit. Its 1.4 form is
+b995015). ``make equiv-check`` does not cover the APB unit. Its 1.5 form is
 proven by sign-off's ``equiv`` and ``rtl`` checks only.
+
+A write whose setup phase falls in the release window is told from a
+transfer held through the reset by two flops without reset that keep the
+last two setup phases. The rule depends on the synchronizer's two stages.
+The bench releases ``presetn`` 0.9 ns after a ``pclk`` edge only, so a
+release close to an edge, where the synchronizer may let go one edge later,
+is not simulated. A repeated write of the same value in a transfer's access
+phase cannot be seen at the ports, so the bench catches that fault only
+where the repeat is refused with ``apb_pslverr``. HALT and IRQ_CLEAR
+written in the release window are not tested.
 
 
 Spare cells
 ===========
 
 The greedy cover stops once a new cluster would reach fewer than two bins
-of placed logic, so 85 cells at the edges of the logic are 150 to 171.1 um
-from the nearest cluster (``rel14``).
+of placed logic, so 42 cells at the edges of the logic are 150 to 156.5 um
+from the nearest cluster (``rel15``).
 
 The clusters hold no delay cell. A spare flop joined to a scan chain adds a
 shift path that must meet hold at the fast corner without one, and a full
@@ -65,8 +75,9 @@ clock leaf, reset net or ``scan_en`` net needs a spare buffer. No change
 with a register has been tried on the layout.
 
 With no setup margin in the repair at 6.667 ns, the trial placement of
-``rel14`` read -0.336 ns at 6.667 ns, 3 ps over the 5 % gate of the 150 MHz
-grade. The ECO rounds closed the block at 7.30 ns with +0.147 ns.
+``rel15`` read -0.360 ns at 6.667 ns, 27 ps over the 5 % gate of the
+150 MHz grade. The gate was missed, and the routed block still met
+6.667 ns after the upsizing stage.
 
 The kept change of release 1.3.1 names nets of the 1.3 base netlist
 (``_25017_`` and the like), so it holds only for that base, built from
@@ -80,17 +91,18 @@ Each ECO round times the cells it repairs on placement estimates until they
 are routed, so its own estimate runs ahead of the extraction that follows,
 by up to 1.8 ns in ``rel12d``. At 6.667 ns the rounds diverged there
 (-0.687, -1.313 and -2.222 ns at the start of rounds 1 to 3) until an
-incremental route stopped congested. The rounds therefore close 7.30 ns only
-and leave the 150 MHz paths as repair and routing left them, which moves the
-150 MHz figure from build to build (-0.309 ns in ``rel12d``, -0.441 ns in
-``rel12f``, -0.189 ns in ``rel13b``, -0.486 ns in ``rel14``). In ``rel14``
-the worst path of both grades is a store-data bypass of the ``regfile``
-group, from LS slot 0's write-back register across the block to
-``dx1.wdata_q`` by the west edge, +0.147 ns at 7.30 ns. A sizing-only repair at 6.667 ns ran without OpenROAD's crash
-only inside ``global_route -start_incremental``, and its buffering moves
-stopped with RSZ-0074 (``rel12d``). The clean rebuild ``release-1.2c``
-repeated the rounds of ``rel12f`` to the last digit, but nothing guarantees
-that a round converges.
+incremental route stopped congested. The rounds therefore close 7.30 ns
+only, and the 150 MHz grade rests on the upsizing stage after them. That
+stage only sizes cells, so a 150 MHz path that needs a buffer or a shorter
+wire stays as routing left it. In ``rel15`` it took the 150 MHz setup from
+-0.539 to +0.036 ns with 21 cells, and in the trial ``size-1`` on ``rel14``
+it stopped at -0.115 ns, where a second round found nothing more to size.
+Its margin is 0.05 ns, so a build can still miss 150 MHz by what routing
+and the later stages take. The clean rebuild ``release-1.2c`` repeated the
+rounds of ``rel12f`` to the last digit, but nothing guarantees that a round
+converges. In ``rel15`` no round met every target on its extraction. The
+last began at -0.185 ns at 7.30 ns, and its result read +0.094 ns in a
+session of its own at the slow corner.
 
 Every trial placement at 150 MHz before ``rel12d`` missed the -0.33 ns gate
 (``place-150``). Placement repair on this netlist is unstable. Its first pass
@@ -106,27 +118,40 @@ estimates and in the first ECO round on the extraction. Its pad chains and
 most delay buffers are ``sg13g2_buf_2``, whose delay falls less than the
 tree's towards the fast corner. The extraction moves whole trees against
 each other by up to 0.2 ns (``int5`` to ``int7``). The spread stage only
-takes pads out of leaves that end late at the fast corner. It cannot help a
-leaf without a pad, and it does not add pads to early ones. In ``rel14`` it
-took 13 pads out of the fill port's accept tree and brought the fast spread
-from 0.218 to 0.181 ns.
+takes pads out of leaves whose registers all end late at the fast corner.
+It cannot help a leaf without a pad or a leaf that also holds early
+registers, and it does not add pads to early ones. In ``rel15`` the latest
+registers at the fast corner were nine of register-file entry 8 (1.401 to
+1.411 ns), on a leaf that also holds registers at 1.378 ns. The stage left
+that leaf, and the fast spread stayed at 0.203 ns, 3 ps over the 0.20 ns
+target.
 
 The ECO rounds time both corners in one session. In ``rel14`` their hold at
 the fast corner read 29 ps better than a session with the fast libraries
 alone (-0.019 against -0.048 ns), and their repair left that endpoint
-(RSZ-0064). The hold stage mends what the one-corner session finds, with a
-delay cell a pin, and the worst hold is +0.022 ns on a scan hop in shift
-mode (``rel14``). Hold cells rose from 420 in ``rel13b`` to 701, 494 of them
-on scan hops, and we did not trace the cause.
+(RSZ-0064). In ``rel15`` their session read -0.042 ns of hold at the slow
+corner, where a session with the slow libraries alone read +0.147 ns. The
+hold stage mends what the one-corner sessions of ``func`` and ``shift`` find
+at the fast corner, with a delay cell a pin, in two rounds. It does not
+time the slow and typical corners, which sign-off times, and in ``rel15``
+its shift-mode session read the worst port path 6 ps better than sign-off
+did (-0.017 against -0.023 ns on ``apb_prdata[20]`` before the fix). The
+worst hold is +0.019 ns, on a port path in shift mode (``rel15``). Hold
+cells rose from 420 in ``rel13b`` to 701 in ``rel14`` and 1,023 in
+``rel15``, and we did not trace the cause.
 
-Sign-off's port skew rose from 0.134 ns in ``rel13b`` to 0.467 ns, against
-its limit of 500 ps with macros. The spread stage moved the accept tree's
-registers, which take the fill port's inputs, earlier, and we did not
-measure its share of the rise.
+In shift mode the APB flops take ``clk`` through the clock mux and end
+about 0.57 ns before the mean register arrival at the slow corner, which is
+sign-off's port skew of 0.573 ns in ``rel15`` against its 1.2 ns limit in
+that mode (``func``: 0.116 ns against 0.5 ns). The same early clock makes
+the APB output ports the hold stage's shift-mode endpoints. Records up to
+1.4 gave the shift figure (0.467 ns in ``rel14``) as if it were the
+``func`` port skew.
 
 SRAM taps are chosen with an estimate of 0.2 ps per um of wire, so the
-macros' lead lands between 0.98 and 1.33 ns at the slow corner instead of
-1.0 ns, the most on ``dx1`` (``release-1.4``). The placement estimate charges clock wires 2.49 ohm/um,
+macros' lead lands between 0.78 and 1.31 ns at the slow corner instead of
+1.0 ns, the least on ``dx1`` and ``dy1`` (``rel15``). The placement
+estimate charges clock wires 2.49 ohm/um,
 1.6 to 4 times the 0.63 to 1.54 ohm/um of the routed Metal3 to Metal5 wires,
 so the tree stage sees the long SRAM tap wires as slower than they are
 (``rel12d``).
@@ -139,14 +164,15 @@ nets draw wires of up to 920 um (``cts-15``).
 Size and power
 ==============
 
-Utilization is 56.25 % against the 55 to 57 % goal, 0.75 points under its
-ceiling (``rel14``).
+Utilization is 56.86 % against the 55 to 57 % goal, 0.14 points under its
+ceiling (``rel15``). The upsizing stage added little to it (56.83 % before
+and after), and the hold stage's 33 delay cells 0.02 points.
 
-Power on the workload at 137 MHz is 27.70 mW in ``rel14``, against 25.2 mW
-in ``release-1.1b``. The clock takes 10.53 mW of it, against 8.9 mW in 1.1.
+Power on the workload at 137 MHz is 27.58 mW in ``rel15``, against 25.2 mW
+in ``release-1.1b``. The clock takes 10.39 mW of it, against 8.9 mW in 1.1.
 The 304 select and write-hit flops of 1.2 sit on a gate that is open in
 every cycle without a stall, and the mean insertion delay at the slow corner
-is 3.117 ns, against 2.542 ns in 1.1.
+is 3.144 ns, against 2.542 ns in 1.1.
 
 
 Flow and hand-off
@@ -160,7 +186,7 @@ in that stage only (``rel12f``).
 The abstract has not been tried in a chip-level route, and scan capture is
 timed in no mode. Neither was run for any release.
 
-The build ``rel14`` ran to the clock-slew stage at 9e4a9db and on from
-there at 7e53a48, in one folder. Only the stages from the clock-slew stage
-on were repeated, byte for byte, and not the build from one commit in one
-go.
+The build ``rel15``, which wrote the committed views and recorded figures,
+ran to the final stage at 16a3675 and on from the spread stage at 9db997b
+and f44d84c in one folder. Its rebuild from a clean clone in one go, the
+release run, had not finished when this was written.

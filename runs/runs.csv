@@ -91,3 +91,5 @@ release-1.3,da0632f,"make -j2 signoff on the rel13b build in its clean clone (ri
 release-1.3.1,dc9c765,"make -j2 signoff from a clean clone in one go, 119 minutes: 1.3 base rebuilt byte for byte from da0632f, metal change applied (rigel SIGNOFF PASS with frozen, --release PASS; rigel_150 SIGNOFF OPEN on setup, -0.189 ns; tagged v1.3.1)",0.450,0.444,0.000,0.021,0,0,655548
 rel14,7e53a48,"clean clone at 9e4a9db to the clock-slew stage, then the spread and hold stages of 7e53a48 in the same folder; signoff --record of both grades at 7e53a48 (rigel SIGNOFF PASS; rigel_150 setup -0.486 ns at 6.667 ns)",0.147,0.147,0.000,0.022,0,0,656027
 release-1.4,6592afb,"make -j2 signoff in a clean clone over the rel14 build, no stage rebuilt, 26 minutes (rigel SIGNOFF PASS, --release PASS; rigel_150 SIGNOFF OPEN on setup, -0.486 ns; tagged v1.4)",0.147,0.147,0.000,0.022,0,0,656027
+size-1,d02b95e,"upsizing stage by hand on rel14's 5_eco.odb with rigel_150_func.sdc, one round of 36 resized cells (150 MHz -0.486 to -0.115 ns; pin swaps -0.137 ns; a second round -0.115 ns)",,-0.115,-1.639,,0,,
+rel15,f44d84c,"clean clone at 16a3675 to the views (132 min, 12 threads), then the hold stage of 9db997b and f44d84c in the same folder; signoff --record of both grades at 0189a48 (rigel and rigel_150 SIGNOFF PASS, 150 MHz +0.058 ns)",0.058,0.691,0.000,0.019,0,0,667316

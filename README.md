@@ -2,50 +2,52 @@
 
 Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened as one flat block (`rigel`) on IHP SG13G2 at 137 MHz (7.30 ns), with a 150 MHz grade (6.667 ns) on the same layout from release 1.2. It fetches 128-bit lines from a program buffer of two 256x64 SRAMs, aligns bundles of one to five 24-bit syllables and issues them to two load/store slots and two MAC slots (`MAC_SLOTS = 2`). A flop register file of 16 x 32 bits with eight read and five write ports and full bypass feeds the slots. Each MAC slot has two 16x16 lanes with two 40-bit accumulators each. Samples and coefficients sit in four 256x32 SRAMs, and a 64-bit fill port and an APB slave connect the block to the chip.
 
-**Status: release 1.4 is signed off at 137 MHz, as are releases 1.0 to 1.3.1. The 150 MHz grade is not signed off.** Release 1.4 (commit 6592afb, tag `v1.4`) is a new layout. An APB access phase left pending by `presetn` is now answered without effect, the `regfile` path group holds every read and bypass path of the register file, the store-data ports included, and `REVISION` reads 0x00010400. In its release run `release-1.4` it gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`). `rigel_150` (`signoff/rigel_150.toml`) is SIGNOFF OPEN, because its setup at the slow corner misses by 0.486 ns on 102 endpoints, the worst of them store-data bypass paths of the `regfile` group. Release 1.3.1 is commit dc9c765 (tag `v1.3.1`), a metal-only revision of release 1.3 (da0632f, tag `v1.3`). Release 1.2 is commit 55c8629 (tag `v1.2`), release 1.1 commit 16506da (tag `v1.1`) and release 1.0 commit 6de8fcf (tag `v1.0`).
+**Status: release 1.5 passes sign-off at 137 MHz and at 150 MHz on its build `rel15`, and its clean release run has not finished yet, so 1.5 is not yet counted as signed off. Release 1.3.1 is the latest signed off at 137 MHz.** Release 1.5 (commit 822d0fe) is a new layout. An APB write whose setup phase falls in the first two `pclk` cycles after `presetn` rises now acts as any other transfer, an upsizing stage after the ECO rounds closes the 150 MHz grade, the hold stage also mends shift-mode misses at the output ports, and `REVISION` reads 0x00010500. On `rel15`, `signoff run --record` gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`, 137 MHz) and on `rigel_150` (`signoff/rigel_150.toml`, 150 MHz), and the scan shift, four-state, view and clock checks passed. The release run `release-1.5`, one `make -j2 signoff RIGEL_THREADS=12` in a clean clone of 822d0fe with `build/` empty, is the run that decides.
 
-To rebuild a release, check out its tag and run `make signoff`. The build of 1.4 is recorded in `runs/rel14.rst` and its release run in `runs/release-1.4.rst`. The 1.3.1 metal change (`flow/eco/rel131.tcl`, `flow/scripts/metal_eco.tcl`, `scripts/metal_change_timing.tcl`) stays in the tree outside the build and CI. It runs at commit dc9c765, whose `make signoff` builds the 1.3 base from da0632f and applies it.
+A release counts as signed off only when one `make signoff` in a clean checkout with `build/` empty rebuilds it and ends in SIGNOFF PASS. Such runs exist for release 1.0 (`release-1.0`, tag `v1.0`, commit 6de8fcf), 1.1 (`release-1.1b`, tag `v1.1`, 16506da), 1.2 (`release-1.2c`, at 20a4a30, which adds only run records to tag `v1.2`, 55c8629) and 1.3.1 (`release-1.3.1`, tag `v1.3.1`, dc9c765), all at 137 MHz. The release runs of 1.3 (`release-1.3`, tag `v1.3`, da0632f) and 1.4 (`release-1.4`, tag `v1.4`, 6592afb) passed on builds that they did not rebuild, so those two releases are not counted as signed off.
+
+To rebuild a release, check out its tag and run `make signoff` with `build/` empty, at the thread count of its release run (`RIGEL_THREADS=12` for 1.5, 8 before), since the flow repeats exactly only at a fixed count. The build of 1.5 is recorded in `runs/rel15.rst`. Scripts of earlier changes stay in the tree outside the build and CI: the 1.3.1 metal change (`flow/eco/rel131.tcl`, `flow/scripts/metal_eco.tcl`, `scripts/metal_change_timing.tcl`) runs at commit dc9c765, whose `make signoff` builds the 1.3 base from da0632f and applies it.
 
 Placement, the tree and routing aim at 6.667 ns, and the ECO rounds close 7.30 ns, because at 6.667 ns they diverged. After the rounds, an upsizing stage resizes cells on the failing 150 MHz paths against that grade's sign-off constraints, keeping every wire. A spread stage then trims pads from clock leaves that end late at the fast corner, and a hold stage mends the last fast-corner hold misses, each timed one corner a session as sign-off times it.
 
 Open work:
 
-- The 150 MHz setup stands in `signoff/pending` after three attempts. The store-data bypass from the LS0 write-back register into the data SRAM wrappers limits it in 1.4.
+- Nothing stands in `signoff/pending`. Two of the project's own targets are missed: the `clk` spread at the fast corner is 0.203 ns against 0.20 ns, and the trial placement read -0.360 ns at 6.667 ns against the -0.333 ns gate (table below).
 
 Known weaknesses of the design, the flow and the equivalence proofs (with their assumptions), each with the run that shows it, are listed in *Known weaknesses* in `doc/`.
 
-![Release 1.4, build rel14, units coloured by module](runs/rel14.png)
+![Release 1.5, build rel15, units coloured by module](runs/rel15.png)
 
-The spare clusters of 1.4 are in `runs/rel14-spares.png`.
+The spare clusters of 1.5 are in `runs/rel15-spares.png`.
 
 ## Targets and results
 
-Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`), for 1.3 the release run `release-1.3` of build `rel13b` (tag `v1.3`), for 1.3.1 the release run `release-1.3.1` (tag `v1.3.1`), and for 1.4 the release run `release-1.4` of build `rel14` (tag `v1.4`). Figures for the 150 MHz grade are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
+Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`), for 1.3 the release run `release-1.3` of build `rel13b` (tag `v1.3`), for 1.3.1 the release run `release-1.3.1` (tag `v1.3.1`), for 1.4 the release run `release-1.4` of build `rel14` (tag `v1.4`), and for 1.5 the record runs of its build `rel15` at 0189a48 (commit 822d0fe carries their figures). Figures for the 150 MHz grade are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
 
-| target | specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.3.1 | 1.4 |
-|---|---|---|---|---|---|---|---|
-| setup, slow corner | >= 0 at 7.30 ns (6.667 ns) | +0.139 ns | +0.107 ns | +0.192 ns (-0.441 ns, open) | +0.444 ns (-0.189 ns, open) | +0.444 ns (-0.189 ns, open) | +0.147 ns (-0.486 ns, open) |
-| placed trial design | WNS within 5% of the period | -0.192 ns (`place-7`) | -0.078 ns | (-0.063 ns, `rel12d`) | (-0.413 ns, missed) | the 1.3 base | (-0.336 ns, missed) |
-| hold, every mode and corner | >= 0 | +0.019 ns | +0.039 ns | +0.031 ns | +0.021 ns | +0.021 ns | +0.022 ns |
-| `clk` spread, slow / fast | at most 0.40 / 0.20 ns from 1.1 | 2.249 / 0.894 ns | 0.393 / 0.183 ns | 0.361 / 0.199 ns | 0.353 / 0.178 ns | the 1.3 tree | 0.347 / 0.181 ns |
-| hold buffers | near 1.1's count | 1,728 | 633 | 559 | 420 | 420 | 701 |
-| scan shift at 40 ns, eight chains | balanced within one flop | +1.130 ns, 497 to 498 flops | +1.232 ns | +1.772 ns (+1.139 ns), 529 to 530 flops | +1.503 ns (+0.870 ns) | +1.503 ns (+0.870 ns) | +1.538 ns (+0.905 ns), 529 to 530 flops |
-| APB clock, 20 ns, asynchronous | crossings within one core period | met | met | met | met | met | met |
-| port budgets | fill 2.9, done and irq 3.7, APB 9 ns | met | met | met | met | met | met |
-| clock slew, typical corner | 150 ps | met | met | 131 ps | 99 ps | 99 ps | 102 ps |
-| loads and slews | Liberty limits | met | met | met | met | met | met |
-| outline | about 1.5:1, long side south, frozen | core 1,664 x 1,111 um (1.50:1) | the same | the same | the same | the same | the same |
-| utilization | 55 to 57% | 56.8% | 55.2% | 56.6% | 56.2% (55.8% without spare cells) | 56.2% | 56.3% (55.9% without spare cells) |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met | met | met | met |
-| static IR drop per rail | 2% | 0.110% | 0.180% | 0.160% (0.175%) | 0.150% (0.164%) | 0.150% | 0.179% (0.196%) |
-| DRC, LVS | no marker, no error | met | met | met | met | met | met |
-| throughput, FIR loop | 4.0 MACs a cycle | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 |
-| `regfile` path group, slack | own path group of every read and bypass path | reported | reported | +1.916 ns (+1.283 ns) | +2.051 ns (+1.418 ns) | +2.051 ns | +0.147 ns (-0.486 ns, missed), store-data ports included |
-| global-route overflow over the register file | none | 0 | 0 | 0 | 0 | the 1.3 base | 0 |
-| logic cells | about 32,000 | 30,025 | 30,025 | 29,633 | 29,601 | 29,664 | 29,526 |
-| base layers against 1.3 | metal-only change in 1.3.1 | | | | | unchanged (`frozen` passes, 27 nets rerouted) | new layout |
-| power on the workload | no limit | 26.6 mW | 25.2 mW | 27.8 mW (30.4 mW) | 27.0 mW (29.5 mW) | 27.0 mW (29.5 mW) | 27.7 mW (30.3 mW) |
-| spare cells | clusters within about 150 um of every cell | none | none | none | 43 clusters, 559 cells, 7,412 um2, farthest cell 162.7 um | 9 used, 378 of 387 gates and flops left | 41 clusters, 533 cells, 7,067 um2, farthest cell 171.1 um |
+| target | specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.3.1 | 1.4 | 1.5 |
+|---|---|---|---|---|---|---|---|---|
+| setup, slow corner | >= 0 at 7.30 ns (6.667 ns) | +0.139 ns | +0.107 ns | +0.192 ns (-0.441 ns, open) | +0.444 ns (-0.189 ns, open) | +0.444 ns (-0.189 ns, open) | +0.147 ns (-0.486 ns, open) | +0.691 ns (+0.058 ns) |
+| placed trial design | WNS within 5% of the period | -0.192 ns (`place-7`) | -0.078 ns | (-0.063 ns, `rel12d`) | (-0.413 ns, missed) | the 1.3 base | (-0.336 ns, missed) | (-0.360 ns, missed) |
+| hold, every mode and corner | >= 0 | +0.019 ns | +0.039 ns | +0.031 ns | +0.021 ns | +0.021 ns | +0.022 ns | +0.019 ns |
+| `clk` spread, slow / fast | at most 0.40 / 0.20 ns from 1.1 | 2.249 / 0.894 ns | 0.393 / 0.183 ns | 0.361 / 0.199 ns | 0.353 / 0.178 ns | the 1.3 tree | 0.347 / 0.181 ns | 0.380 / 0.203 ns, fast missed by 3 ps |
+| hold buffers | near 1.1's count | 1,728 | 633 | 559 | 420 | 420 | 701 | 1,023 |
+| scan shift at 40 ns, eight chains | balanced within one flop | +1.130 ns, 497 to 498 flops | +1.232 ns | +1.772 ns (+1.139 ns), 529 to 530 flops | +1.503 ns (+0.870 ns) | +1.503 ns (+0.870 ns) | +1.538 ns (+0.905 ns), 529 to 530 flops | +1.113 ns (+0.480 ns), 530 flops each |
+| APB clock, 20 ns, asynchronous | crossings within one core period | met | met | met | met | met | met | met |
+| port budgets | fill 2.9, done and irq 3.7, APB 9 ns | met | met | met | met | met | met | met |
+| clock slew, typical corner | 150 ps | met | met | 131 ps | 99 ps | 99 ps | 102 ps | 76 ps |
+| loads and slews | Liberty limits | met | met | met | met | met | met | met |
+| outline | about 1.5:1, long side south, frozen | core 1,664 x 1,111 um (1.50:1) | the same | the same | the same | the same | the same | the same |
+| utilization | 55 to 57% | 56.8% | 55.2% | 56.6% | 56.2% (55.8% without spare cells) | 56.2% | 56.3% (55.9% without spare cells) | 56.9% (56.5% without spare cells) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met | met | met | met | met |
+| static IR drop per rail | 2% | 0.110% | 0.180% | 0.160% (0.175%) | 0.150% (0.164%) | 0.150% | 0.179% (0.196%) | 0.157% (0.172%) |
+| DRC, LVS | no marker, no error | met | met | met | met | met | met | met |
+| throughput, FIR loop | 4.0 MACs a cycle | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 |
+| `regfile` path group, slack | own path group of every read and bypass path | reported | reported | +1.916 ns (+1.283 ns) | +2.051 ns (+1.418 ns) | +2.051 ns | +0.147 ns (-0.486 ns, missed), store-data ports included | +0.691 ns (+0.058 ns), the worst group |
+| global-route overflow over the register file | none | 0 | 0 | 0 | 0 | the 1.3 base | 0 | 0 |
+| logic cells | about 32,000 | 30,025 | 30,025 | 29,633 | 29,601 | 29,664 | 29,526 | 29,642 |
+| base layers against 1.3 | metal-only change in 1.3.1 | | | | | unchanged (`frozen` passes, 27 nets rerouted) | new layout | new layout |
+| power on the workload | no limit | 26.6 mW | 25.2 mW | 27.8 mW (30.4 mW) | 27.0 mW (29.5 mW) | 27.0 mW (29.5 mW) | 27.7 mW (30.3 mW) | 27.6 mW (30.1 mW) |
+| spare cells | clusters within about 150 um of every cell | none | none | none | 43 clusters, 559 cells, 7,412 um2, farthest cell 162.7 um | 9 used, 378 of 387 gates and flops left | 41 clusters, 533 cells, 7,067 um2, farthest cell 171.1 um | 43 clusters, 559 cells, 7,412 um2, farthest cell 156.5 um |
 
 The clock-tree history of 1.1, the timing closure of 1.0 and the RTL freeze are in `runs/history.rst`.
 
@@ -56,7 +58,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 ## Use
 
 | command | what it does |
-|---|---|
+|---|---|---|
 | `make ci` | the test command: model tests, the test-case check, `signoff run --only lock,design,bench,coverage,mutants`, the equivalence checks, the flow through placement, `signoff run --early` on the placed database for both grades and the floorplan check |
 | `make equiv-check` | formal checks of the units changed since release 1.1 against 1.1 (MAC lane, aligner, decode with register file) and of the head-template fact of the line queue, each followed by a wrong module that must fail |
 | `make place`, `make route`, `make eco`, `make size`, `make slew`, `make spread`, `make hold`, `make gds` | the flow to a stage, each stage redone when the content of its inputs changes |
@@ -70,7 +72,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 ## Layout of the repository
 
 | folder | contents |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates, the clock mux and synchronizers behind wrappers |
 | `model/` | bit-exact Python model and assembler |
 | `tb/`, `tests/` | top-level testbench, test programs (`tests/cases/*.s`) and their generated inputs |
@@ -78,6 +80,6 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | `flow/` | ORFS synthesis settings and our OpenROAD stages: floorplan, grid, scan, placement, spare cells, clock tree, routing, ECO, upsizing, clock slew, clock spread, hold, final, views; `flow/eco/` holds the 1.3.1 metal change, which runs at dc9c765 |
 | `scripts/` | scan shift and four-state simulations, equivalence checks, extraction, view and clock checks, run excerpts |
 | `views/` | the committed abstract and timing models of the routed block, written by `make views` |
-| `signoff/` | sign-off configuration of each grade (`rigel.toml`, `rigel_150.toml`, sharing `rigel_block.toml`), the specification's limits and the open items |
+| `signoff/` | sign-off configuration of each grade (`rigel.toml`, `rigel_150.toml`, sharing `rigel_block.toml`) and the specification's limits; open items go in `signoff/pending` when there are any |
 | `doc/` | specification (`plan.rst`), interface, integration notes, known weaknesses, review table |
 | `runs/` | run table, run records, layout and congestion pictures |
