@@ -10,9 +10,9 @@ edges. Behaviour at the ports is in the interface notes, and the reasons for
 the floorplan, clocks and resets are in the specification.
 
 Every figure below names the run that made it. The block is release 1.5,
-commit 822d0fe, built by ``rel15`` (``runs/rel15.rst``), whose record runs
-passed sign-off in both grades. Its clean release run has not finished, so
-1.5 is not yet counted as signed off. Release 1.5 keeps release
+built and signed off in both grades by the release run ``release-1.5``
+(``runs/release-1.5.rst``), one ``make signoff`` in a clean clone of commit
+822d0fe (tag ``v1.5``) with ``build/`` empty. Release 1.5 keeps release
 1.1's outline, macro places, pins, power grid and port budgets. Earlier
 releases are recorded in ``runs/``.
 
@@ -64,13 +64,13 @@ file                      contents
 
 The SPEF is extracted exactly as sign-off extracts it: the kit's OpenRCX rules
 with its cut resistances, and the capacitance scaled by 1.12 for the slow and
-0.88 for the fast corner. In ``rel15`` the slow and fast files equalled
+0.88 for the fast corner. In the release run ``release-1.5`` the slow and fast files equalled
 sign-off's line for line, apart from the header. Our mode files find their
 port reference register with a helper of the sign-off tool, which the chip
 does not have, so ``make views`` chooses the register on the routed tree and
 writes its pin into each grade's ``func`` and ``shift`` files. Read with the
 netlist and SPEF alone, they reproduce sign-off's slacks (``make
-views-check`` on ``rel15`` against its own sign-off of
+views-check`` in the release run ``release-1.5`` against its own sign-off of
 each grade):
 
 ======================  ============  ===============  ===========  ==============
@@ -99,7 +99,7 @@ Floorplan
 The outline is a rectangle with its long side south, used in orientation R0.
 The figures are from ``signoff-9`` (release 1.0) and hold for every later
 release, but for the utilization, which is from the sign-off of
-``rel15``.
+``release-1.5``.
 
 =====================  ==================================================
 item                   value
@@ -183,16 +183,16 @@ workload at the typical corner.
 =========================================  ====================  ==========================
 figure                                     value                 run
 =========================================  ====================  ==========================
-static IR drop, ``VDD``, 137 MHz           1.89 mV (0.16 %)      ``rel15``
-static IR drop, ``VSS``, 137 MHz           1.74 mV (0.15 %)      ``rel15``
-power on the workload, 137 MHz             27.6 mW               ``rel15``
-of which clock tree                        10.4 mW               ``rel15``
-of which SRAMs                             5.76 mW               ``rel15``
-leakage                                    0.011 mW              ``rel15``
-static IR drop, ``VDD``, 150 MHz           2.06 mV (0.17 %)      ``rel15``
-static IR drop, ``VSS``, 150 MHz           1.91 mV (0.16 %)      ``rel15``
-power on the workload, 150 MHz             30.1 mW               ``rel15``
-of which clock tree                        11.4 mW               ``rel15``
+static IR drop, ``VDD``, 137 MHz           1.89 mV (0.16 %)      ``release-1.5``
+static IR drop, ``VSS``, 137 MHz           1.74 mV (0.15 %)      ``release-1.5``
+power on the workload, 137 MHz             27.6 mW               ``release-1.5``
+of which clock tree                        10.4 mW               ``release-1.5``
+of which SRAMs                             5.76 mW               ``release-1.5``
+leakage                                    0.011 mW              ``release-1.5``
+static IR drop, ``VDD``, 150 MHz           2.06 mV (0.17 %)      ``release-1.5``
+static IR drop, ``VSS``, 150 MHz           1.91 mV (0.16 %)      ``release-1.5``
+power on the workload, 150 MHz             30.1 mW               ``release-1.5``
+of which clock tree                        11.4 mW               ``release-1.5``
 =========================================  ====================  ==========================
 
 
@@ -207,7 +207,7 @@ below. The port budgets count from the mean arrival at the registers, so the
 mean is the figure to balance against.
 
 The figures come from ``make clock-report`` in the release run
-``rel15``, with parasitics extracted as in sign-off and ``func``
+``release-1.5``, with parasitics extracted as in sign-off and ``func``
 constraints. They hold for both grades. Each
 arrival is taken midway between the early and late arrival, which removes the
 5 % OCV derate. The skew is the latest minus the earliest register of the
@@ -303,7 +303,7 @@ ports                            clock       mode       input       output
 ``rst_n`` and ``presetn`` have a maximum delay of one core period from the
 pin and no hold check, since both are synchronized inside. The rows marked
 150 are the 150 MHz set's. ``scan_en`` and ``scan_mode`` are static in
-``func``. In the sign-off of ``rel15`` every port budget was met at
+``func``. In the sign-off of ``release-1.5`` every port budget was met at
 every corner in both grades. Sign-off's skew figure for the registers on
 port paths was 0.116 ns in ``func``, within its 0.5 ns limit for a block with
 macros, and 0.573 ns in ``shift`` against 1.2 ns, because there the APB
@@ -314,7 +314,7 @@ Test
 ====
 
 Every flop is a scan flop, in eight chains stitched by placement. Chain i
-runs from ``scan_in[i]`` to ``scan_out[i]``. In ``rel15`` the chains hold
+runs from ``scan_in[i]`` to ``scan_out[i]``. In ``release-1.5`` the chains hold
 530 flops each, 4,240 in all, and the scan shift simulation shifted them
 all on the final netlist (594 cycles). The 43 spare flops are in no chain.
 
@@ -371,11 +371,12 @@ What was run
 
 Release 1.5: the build ``rel15`` (``runs/rel15.rst``) wrote the committed
 views and was recorded with ``signoff run --record`` of each grade at
-0189a48, which gave SIGNOFF PASS on ``rigel`` and on ``rigel_150``. The
-scan shift, four-state, view (both grades) and clock checks passed on the
-same build. The release run, one ``make -j2 signoff RIGEL_THREADS=12`` in a
-clean clone of 822d0fe with ``build/`` empty, had not finished when these
-notes were written. ``make equiv-check`` proves the units changed
+0189a48. The release run ``release-1.5``, one ``make -j2 signoff
+RIGEL_THREADS=12`` in a clean clone of 822d0fe with ``build/`` empty,
+rebuilt every stage and gave SIGNOFF PASS on ``rigel`` and on
+``rigel_150``, with ``rebuilt`` and ``record`` among the checks passed, and
+the scan shift, four-state, view (both grades) and clock checks passed
+(``runs/release-1.5.rst``). ``make equiv-check`` proves the units changed
 since 1.1 under the assumptions in ``doc/weaknesses.rst`` and does not cover
 the APB unit, whose 1.5 form is proven by sign-off's ``equiv`` (the final
 netlist against the synthesis of the RTL) and ``rtl`` checks. The bench

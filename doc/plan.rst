@@ -1745,9 +1745,9 @@ Outcome
    (``runs/rel12f.rst``). Release 1.5 closes the grade with a fourth
    attempt, an upsizing stage on the routed block against the 150 MHz
    sign-off constraints after the ECO rounds (see Repair and the ECO
-   stage). It took ``rel15`` from -0.539 to +0.036 ns, and the build's
-   record runs passed both grades at +0.058 ns and +0.691 ns
-   (``runs/rel15.rst``).
+   stage). It took ``rel15`` from -0.539 to +0.036 ns, and the release run
+   signed off both grades at +0.058 ns and +0.691 ns
+   (``runs/release-1.5.rst``).
 
 Model and assembler
 ===================

@@ -2,7 +2,7 @@
 Known weaknesses
 ==================
 
-Release 1.5 passes sign-off at 137 and 150 MHz on its build, but some parts of the design, its
+Release 1.5 signs off at 137 and 150 MHz, but some parts of the design, its
 proofs and the flow are weaker than the verdict suggests. Each point below names
 the run that shows it.
 
@@ -188,5 +188,5 @@ timed in no mode. Neither was run for any release.
 
 The build ``rel15``, which wrote the committed views and recorded figures,
 ran to the final stage at 16a3675 and on from the spread stage at 9db997b
-and f44d84c in one folder. Its rebuild from a clean clone in one go, the
-release run, had not finished when this was written.
+and f44d84c in one folder. The release run rebuilt the block from a clean
+clone in one go (``release-1.5``).

@@ -93,3 +93,4 @@ rel14,7e53a48,"clean clone at 9e4a9db to the clock-slew stage, then the spread a
 release-1.4,6592afb,"make -j2 signoff in a clean clone over the rel14 build, no stage rebuilt, 26 minutes (rigel SIGNOFF PASS, --release PASS; rigel_150 SIGNOFF OPEN on setup, -0.486 ns; tagged v1.4)",0.147,0.147,0.000,0.022,0,0,656027
 size-1,d02b95e,"upsizing stage by hand on rel14's 5_eco.odb with rigel_150_func.sdc, one round of 36 resized cells (150 MHz -0.486 to -0.115 ns; pin swaps -0.137 ns; a second round -0.115 ns)",,-0.115,-1.639,,0,,
 rel15,f44d84c,"clean clone at 16a3675 to the views (132 min, 12 threads), then the hold stage of 9db997b and f44d84c in the same folder; signoff --record of both grades at 0189a48 (rigel and rigel_150 SIGNOFF PASS, 150 MHz +0.058 ns)",0.058,0.691,0.000,0.019,0,0,667316
+release-1.5,822d0fe,"make -j2 signoff RIGEL_THREADS=12 in a clean clone with build/ empty, every stage rebuilt (rigel and rigel_150 SIGNOFF PASS; tagged v1.5)",0.058,0.691,0.000,0.019,0,0,667316

@@ -2,11 +2,11 @@
 
 Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened as one flat block (`rigel`) on IHP SG13G2 at 137 MHz (7.30 ns), with a 150 MHz grade (6.667 ns) on the same layout from release 1.2. It fetches 128-bit lines from a program buffer of two 256x64 SRAMs, aligns bundles of one to five 24-bit syllables and issues them to two load/store slots and two MAC slots (`MAC_SLOTS = 2`). A flop register file of 16 x 32 bits with eight read and five write ports and full bypass feeds the slots. Each MAC slot has two 16x16 lanes with two 40-bit accumulators each. Samples and coefficients sit in four 256x32 SRAMs, and a 64-bit fill port and an APB slave connect the block to the chip.
 
-**Status: release 1.5 passes sign-off at 137 MHz and at 150 MHz on its build `rel15`, and its clean release run has not finished yet, so 1.5 is not yet counted as signed off. Release 1.3.1 is the latest signed off at 137 MHz.** Release 1.5 (commit 822d0fe) is a new layout. An APB write whose setup phase falls in the first two `pclk` cycles after `presetn` rises now acts as any other transfer, an upsizing stage after the ECO rounds closes the 150 MHz grade, the hold stage also mends shift-mode misses at the output ports, and `REVISION` reads 0x00010500. On `rel15`, `signoff run --record` gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`, 137 MHz) and on `rigel_150` (`signoff/rigel_150.toml`, 150 MHz), and the scan shift, four-state, view and clock checks passed. The release run `release-1.5`, one `make -j2 signoff RIGEL_THREADS=12` in a clean clone of 822d0fe with `build/` empty, is the run that decides.
+**Status: release 1.5 is signed off at 137 MHz and at 150 MHz.** Release 1.5 (commit 822d0fe, tag `v1.5`) is a new layout. An APB write whose setup phase falls in the first two `pclk` cycles after `presetn` rises now acts as any other transfer, an upsizing stage after the ECO rounds closes the 150 MHz grade, the hold stage also mends shift-mode misses at the output ports, and `REVISION` reads 0x00010500. Its release run `release-1.5`, one `make -j2 signoff RIGEL_THREADS=12` in a clean clone of that commit with `build/` empty, gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`, 137 MHz) and on `rigel_150` (`signoff/rigel_150.toml`, 150 MHz), and the scan shift, four-state, view and clock checks passed.
 
-A release counts as signed off only when one `make signoff` in a clean checkout with `build/` empty rebuilds it and ends in SIGNOFF PASS. Such runs exist for release 1.0 (`release-1.0`, tag `v1.0`, commit 6de8fcf), 1.1 (`release-1.1b`, tag `v1.1`, 16506da), 1.2 (`release-1.2c`, at 20a4a30, which adds only run records to tag `v1.2`, 55c8629) and 1.3.1 (`release-1.3.1`, tag `v1.3.1`, dc9c765), all at 137 MHz. The release runs of 1.3 (`release-1.3`, tag `v1.3`, da0632f) and 1.4 (`release-1.4`, tag `v1.4`, 6592afb) passed on builds that they did not rebuild, so those two releases are not counted as signed off.
+A release counts as signed off only when one `make signoff` in a clean checkout with `build/` empty rebuilds it and ends in SIGNOFF PASS. Such runs exist for release 1.0 (`release-1.0`, tag `v1.0`, commit 6de8fcf), 1.1 (`release-1.1b`, tag `v1.1`, 16506da), 1.2 (`release-1.2c`, at 20a4a30, which adds only run records to tag `v1.2`, 55c8629), 1.3.1 (`release-1.3.1`, tag `v1.3.1`, dc9c765) and 1.5 (`release-1.5`, tag `v1.5`, 822d0fe), all at 137 MHz, and 1.5 is the first at 150 MHz. The release runs of 1.3 (`release-1.3`, tag `v1.3`, da0632f) and 1.4 (`release-1.4`, tag `v1.4`, 6592afb) passed on builds that they did not rebuild, so those two releases are not counted as signed off.
 
-To rebuild a release, check out its tag and run `make signoff` with `build/` empty, at the thread count of its release run (`RIGEL_THREADS=12` for 1.5, 8 before), since the flow repeats exactly only at a fixed count. The build of 1.5 is recorded in `runs/rel15.rst`. Scripts of earlier changes stay in the tree outside the build and CI: the 1.3.1 metal change (`flow/eco/rel131.tcl`, `flow/scripts/metal_eco.tcl`, `scripts/metal_change_timing.tcl`) runs at commit dc9c765, whose `make signoff` builds the 1.3 base from da0632f and applies it.
+To rebuild a release, check out its tag and run `make signoff` with `build/` empty, at the thread count of its release run (`RIGEL_THREADS=12` for 1.5, 8 before), since the flow repeats exactly only at a fixed count. The build of 1.5 is recorded in `runs/rel15.rst` and its release run in `runs/release-1.5.rst`. Scripts of earlier changes stay in the tree outside the build and CI: the 1.3.1 metal change (`flow/eco/rel131.tcl`, `flow/scripts/metal_eco.tcl`, `scripts/metal_change_timing.tcl`) runs at commit dc9c765, whose `make signoff` builds the 1.3 base from da0632f and applies it.
 
 Placement, the tree and routing aim at 6.667 ns, and the ECO rounds close 7.30 ns, because at 6.667 ns they diverged. After the rounds, an upsizing stage resizes cells on the failing 150 MHz paths against that grade's sign-off constraints, keeping every wire. A spread stage then trims pads from clock leaves that end late at the fast corner, and a hold stage mends the last fast-corner hold misses, each timed one corner a session as sign-off times it.
 
@@ -22,7 +22,7 @@ The spare clusters of 1.5 are in `runs/rel15-spares.png`.
 
 ## Targets and results
 
-Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`), for 1.3 the release run `release-1.3` of build `rel13b` (tag `v1.3`), for 1.3.1 the release run `release-1.3.1` (tag `v1.3.1`), for 1.4 the release run `release-1.4` of build `rel14` (tag `v1.4`), and for 1.5 the record runs of its build `rel15` at 0189a48 (commit 822d0fe carries their figures). Figures for the 150 MHz grade are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
+Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`), for 1.3 the release run `release-1.3` of build `rel13b` (tag `v1.3`), for 1.3.1 the release run `release-1.3.1` (tag `v1.3.1`), for 1.4 the release run `release-1.4` of build `rel14` (tag `v1.4`), and for 1.5 the release run `release-1.5` (tag `v1.5`), which rebuilt `rel15` from a clean clone. Figures for the 150 MHz grade are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
 
 | target | specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.3.1 | 1.4 | 1.5 |
 |---|---|---|---|---|---|---|---|---|
