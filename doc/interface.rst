@@ -215,9 +215,9 @@ revisions made on them, so a metal revision keeps the base release.
 bits       field           value
 =========  ==============  ===========================================
 ``31:24``  reserved        0
-``23:16``  base major      1 (release 1.4)
-``15:8``   base minor      4 (release 1.4)
-``7:0``    metal revision  0 (release 1.4)
+``23:16``  base major      1 (release 1.5)
+``15:8``   base minor      5 (release 1.5)
+``7:0``    metal revision  0 (release 1.5)
 =========  ==============  ===========================================
 
 The base fields are constants of the RTL. Each metal revision bit comes from

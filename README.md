@@ -58,7 +58,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 ## Use
 
 | command | what it does |
-|---|---|---|
+|---|---|
 | `make ci` | the test command: model tests, the test-case check, `signoff run --only lock,design,bench,coverage,mutants`, the equivalence checks, the flow through placement, `signoff run --early` on the placed database for both grades and the floorplan check |
 | `make equiv-check` | formal checks of the units changed since release 1.1 against 1.1 (MAC lane, aligner, decode with register file) and of the head-template fact of the line queue, each followed by a wrong module that must fail |
 | `make place`, `make route`, `make eco`, `make size`, `make slew`, `make spread`, `make hold`, `make gds` | the flow to a stage, each stage redone when the content of its inputs changes |
@@ -72,7 +72,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 ## Layout of the repository
 
 | folder | contents |
-|---|---|---|
+|---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates, the clock mux and synchronizers behind wrappers |
 | `model/` | bit-exact Python model and assembler |
 | `tb/`, `tests/` | top-level testbench, test programs (`tests/cases/*.s`) and their generated inputs |
