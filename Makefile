@@ -6,13 +6,17 @@ SIGNOFF_CONFIG = signoff/rigel.toml
 
 include flow/flow.mk
 
-.PHONY: all model-test cases cases-check bench ci early floorplan-check scan-check four-state equiv-check signoff clean
+.PHONY: all model-test flow-test cases cases-check bench ci early floorplan-check scan-check four-state equiv-check signoff clean
 
 all: gds views
 
 # Reference model
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# The flow's own Python on small hand-written inputs
+flow-test:
+	$(PYTHON) -m pytest -q flow
 
 # Testbench inputs, generated from tests/cases/*.s
 cases:
@@ -48,7 +52,7 @@ equiv-check:
 	$(PYTHON) scripts/equiv_check.py --mutate
 
 # What CI runs on every landing
-ci: model-test cases-check bench equiv-check early floorplan-check
+ci: model-test flow-test cases-check bench equiv-check early floorplan-check
 
 # Full rebuild and sign-off of both speed grades on the one build
 GRADES = rigel rigel_150

@@ -84,8 +84,8 @@ $(RIGEL_STAMPS)/5_spread: $(RIGEL_STAMPS)/5_slew FORCE
 	  --section "flow/settings.tcl:Clock spread at the fast corner" --section "flow/settings.tcl:Clock tree" \
 	  --section flow/settings.tcl:Routing
 $(RIGEL_STAMPS)/5_hold: $(RIGEL_STAMPS)/5_spread FORCE
-	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(ECO_SDC) $(SHIFT_SDC) flow/scripts/hold_find.tcl flow/scripts/hold_fix.tcl \
-	  flow/scripts/eco_place_route.tcl scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/regfile_group.tcl \
+	@$(STAMP) $@ $< $(STAGE_SCRIPTS) $(ECO_SDC) $(SHIFT_SDC) $(HOLD_TRIM_SDC) flow/scripts/hold_trim_find.tcl flow/hold_trim.py \
+	  flow/scripts/hold_trim.tcl flow/scripts/hold_find.tcl flow/scripts/hold_fix.tcl flow/scripts/eco_place_route.tcl scripts/extraction.tcl flow/scripts/route_layers.tcl flow/scripts/regfile_group.tcl \
 	  flow/scripts/eco_nets.tcl --section flow/settings.tcl:Hold --section flow/settings.tcl:Routing
 $(RIGEL_STAMPS)/6_final: $(RIGEL_STAMPS)/5_hold FORCE
 	@$(STAMP) $@ $< $(STAGE_SCRIPTS) flow/scripts/final.tcl scripts/extraction.tcl
@@ -174,16 +174,35 @@ $(RIGEL_BUILD)/5_spread.odb: $(RIGEL_STAMPS)/5_spread | $(RIGEL_BUILD)/5_slew.od
 	  || (tail -20 $(RIGEL_LOGS)/5_spread_after.log; exit 1)
 	cp $(RIGEL_BUILD)/5_spread_fixed.odb $@
 
-# Hold misses that the ECO rounds leave at the fast corner, timed in a session
-# of their own for each mode as sign-off times them, get a delay cell each,
-# in two rounds, because routing the first round's cells moved neighbouring
-# port paths by up to 28 ps in rel15. Check sessions time the result on its
-# own extraction and fail on any miss, and only then does the database
-# become the stage's output.
+# Delay cells that the earlier repairs put in and the routed block no longer
+# needs come out first: sessions of one corner and mode each, as sign-off
+# times hold, list every delay cell with the slack it leaves, one more lists
+# the setup slack of their drivers at the 150 MHz grade's slow corner, and
+# hold_trim.tcl takes out the cells that flow/hold_trim.py chooses.
+# Hold misses left at the fast corner, timed in a session of their own for
+# each mode as sign-off times them, then get a delay cell each, in two
+# rounds, because routing the first round's cells moved neighbouring port
+# paths by up to 28 ps in rel15. Check sessions time the result on its own
+# extraction and fail on any miss, and only then does the database become
+# the stage's output.
+HOLD_TRIM_SDC = constraints/rigel_func.sdc constraints/rigel_150_func.sdc
+HOLD_TRIM_LISTS = $(foreach l,fast_func fast_shift fast_150_func typical_func typical_shift slow_func slow_shift,$(RIGEL_REPORTS)/5_hold_trim_$(l).txt)
+define hold_trim_find
+	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_REPORTS)/5_hold_trim_$(1)_$(2).txt,flow/scripts/hold_trim_find.tcl,5_hold_trim_$(1)_$(2),HOLD_CORNER=$(1) HOLD_SPEF=$(RIGEL_BUILD)/5_hold_trim_$(1).spef $(3),constraints/rigel_$(2).sdc)
+endef
 $(RIGEL_BUILD)/5_hold.odb: $(RIGEL_STAMPS)/5_hold | $(RIGEL_BUILD)/5_spread.odb
-	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_REPORTS)/5_hold_pins.txt,flow/scripts/hold_find.tcl,5_hold_find,,$(ECO_SDC))
-	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_REPORTS)/5_hold_pins_shift.txt,flow/scripts/hold_find.tcl,5_hold_find_shift,,$(SHIFT_SDC))
-	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_BUILD)/5_hold_fixed1.odb,flow/scripts/hold_fix.tcl,5_hold,HOLD_PINS="$(RIGEL_REPORTS)/5_hold_pins.txt $(RIGEL_REPORTS)/5_hold_pins_shift.txt",$(ECO_SDC))
+	$(call hold_trim_find,fast,func,HOLD_EXTRACT=1)
+	$(call hold_trim_find,fast,shift)
+	$(call hold_trim_find,fast,150_func)
+	$(call hold_trim_find,typical,func,HOLD_EXTRACT=1)
+	$(call hold_trim_find,typical,shift)
+	$(call hold_trim_find,slow,func,HOLD_EXTRACT=1)
+	$(call hold_trim_find,slow,shift)
+	$(call hold_trim_find,slow,150_func,HOLD_SETUP=1)
+	$(call run_stage,$(RIGEL_BUILD)/5_spread.odb,$(RIGEL_BUILD)/5_hold_trimmed.odb,flow/scripts/hold_trim.tcl,5_hold_trim,HOLD_LISTS="$(HOLD_TRIM_LISTS)" HOLD_SETUP_LIST=$(RIGEL_REPORTS)/5_hold_trim_slow_150_func.txt,$(ECO_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_hold_trimmed.odb,$(RIGEL_REPORTS)/5_hold_pins.txt,flow/scripts/hold_find.tcl,5_hold_find,,$(ECO_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_hold_trimmed.odb,$(RIGEL_REPORTS)/5_hold_pins_shift.txt,flow/scripts/hold_find.tcl,5_hold_find_shift,,$(SHIFT_SDC))
+	$(call run_stage,$(RIGEL_BUILD)/5_hold_trimmed.odb,$(RIGEL_BUILD)/5_hold_fixed1.odb,flow/scripts/hold_fix.tcl,5_hold,HOLD_PINS="$(RIGEL_REPORTS)/5_hold_pins.txt $(RIGEL_REPORTS)/5_hold_pins_shift.txt",$(ECO_SDC))
 	$(call run_stage,$(RIGEL_BUILD)/5_hold_fixed1.odb,$(RIGEL_REPORTS)/5_hold_pins2.txt,flow/scripts/hold_find.tcl,5_hold_find2,,$(ECO_SDC))
 	$(call run_stage,$(RIGEL_BUILD)/5_hold_fixed1.odb,$(RIGEL_REPORTS)/5_hold_pins2_shift.txt,flow/scripts/hold_find.tcl,5_hold_find2_shift,,$(SHIFT_SDC))
 	$(call run_stage,$(RIGEL_BUILD)/5_hold_fixed1.odb,$(RIGEL_BUILD)/5_hold_fixed.odb,flow/scripts/hold_fix.tcl,5_hold2,HOLD_PINS="$(RIGEL_REPORTS)/5_hold_pins2.txt $(RIGEL_REPORTS)/5_hold_pins2_shift.txt",$(ECO_SDC))

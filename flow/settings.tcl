@@ -110,6 +110,14 @@ set clock_fast_margin 0.02
 # extraction after the clock-slew stage, get a delay cell in front of them
 set hold_fix_margin 0.02
 set hold_fix_cell sg13g2_dlygate4sd1_1
+# Delay cells of the earlier repairs come out first where every pin they
+# feed keeps this hold slack (ns) in every corner and mode without them, the
+# pin that drives them holds this setup slack (ns) at the slow corner of the
+# 150 MHz grade, and their loads widen the pin box of the net that fed them
+# by no more than this (um, half perimeter)
+set hold_trim_margin 0.08
+set hold_trim_setup_margin 0.10
+set hold_trim_max_span 100
 
 # Routing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
