@@ -9,8 +9,12 @@ clock pins and wires the fill port, APB, status and scan ports at the block's
 edges. Behaviour at the ports is in the interface notes, and the reasons for
 the floorplan, clocks and resets are in the specification.
 
-Every figure below names the run that made it. The block is release 1.5,
-built and signed off in both grades by the release run ``release-1.5``
+Every figure below names the run that made it. Release 1.6 (tag ``v1.6``)
+is the RTL and layout of release 1.5 with 455 fewer delay cells, built as
+``rel16`` (``runs/rel16.rst``), whose record runs passed sign-off in both
+grades. Its clean release run has not finished, so 1.6 is not yet counted as
+signed off, and the figures below are those of release 1.5, built and
+signed off in both grades by the release run ``release-1.5``
 (``runs/release-1.5.rst``), one ``make signoff`` in a clean clone of commit
 822d0fe (tag ``v1.5``) with ``build/`` empty. Release 1.5 keeps release
 1.1's outline, macro places, pins, power grid and port budgets. Earlier
@@ -339,9 +343,11 @@ Revisions and spare cells
 =========================
 
 From release 1.3 on, ``REVISION`` (APB 0x018) tells the chip which layout it
-holds. Its bits 23:8 give the base release (0x0105 for 1.5), and bits 7:0
-the metal revision on that base, so software reads 0x00010500 on release
-1.5. A metal revision keeps the base bytes and changes only the low byte,
+holds. Its bits 23:8 give the base release of the RTL (0x0105 for 1.5),
+and bits 7:0 the metal revision on that base, so software reads 0x00010500
+on release 1.5 and on release 1.6, which is the 1.5 RTL laid out again with
+fewer hold cells. Software cannot tell 1.5 and 1.6 apart; their function,
+ports and abstract are the same. A metal revision keeps the base bytes and changes only the low byte,
 which comes from eight tie-cell pairs in a row 50 um inside the west core
 edge, level with the APB pins.
 

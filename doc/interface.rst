@@ -207,17 +207,19 @@ START_PENDING     from the accepted START write until its acknowledge returns,
                   including any wait for a HALT or IRQ_CLEAR in flight
 ================  ==========================================================
 
-``REVISION`` tells software which layout it runs on. The base release names
-the layout's base layers, and the metal revision counts the metal-only
-revisions made on them, so a metal revision keeps the base release.
+``REVISION`` tells software which RTL release and which metal revision it
+runs on. The base release is that of the RTL, and the metal revision counts
+the metal-only revisions made on a layout of it, so a metal revision keeps
+the base release. Release 1.6 is the RTL of release 1.5 laid out again with
+fewer hold cells, so it reads the same value as 1.5.
 
 =========  ==============  ===========================================
 bits       field           value
 =========  ==============  ===========================================
 ``31:24``  reserved        0
-``23:16``  base major      1 (release 1.5)
-``15:8``   base minor      5 (release 1.5)
-``7:0``    metal revision  0 (release 1.5)
+``23:16``  base major      1 (releases 1.5 and 1.6)
+``15:8``   base minor      5 (releases 1.5 and 1.6)
+``7:0``    metal revision  0 (releases 1.5 and 1.6)
 =========  ==============  ===========================================
 
 The base fields are constants of the RTL. Each metal revision bit comes from

@@ -1505,7 +1505,28 @@ the slow corner. The changed clock nets are routed again, and the clock report
 runs once more on the result. In ``rel14`` 13 leaves of the accept tree lost
 a pad, and the spreads became 0.347 ns slow and 0.181 ns fast.
 
-A hold stage comes last. The ECO rounds time both corners in one session, and
+A hold stage comes last. It first takes out the delay cells that earlier
+repairs put in and the routed block no longer needs. The tree and route
+stages repair hold with a 0.08 ns margin on estimated parasitics, before the
+ECO rounds and the spread stage move the clock leaves, and in ``rel15`` 918
+of the 1,023 hold cells came from those two stages, most of them in front
+of scan data inputs. On the routed block's extraction, one session a corner
+lists every delay cell with its delay and the hold slack of each pin it
+feeds, for ``func`` and ``shift`` at each corner and for the 150 MHz
+``func`` set at the fast corner, and one more lists the setup slack of the
+pin that drives each cell at the 150 MHz grade's slow corner.
+``flow/hold_trim.py`` takes a cell out where every pin it feeds, directly
+or through further delay cells, keeps 0.08 ns of hold slack in every list
+once the delays of the cells already taken out are subtracted, where its
+driver holds at least 0.10 ns of setup slack or lies on no constrained
+path, and where it feeds no port. A cell also stays if its loads would
+widen the pin box of the net that fed it by more than 100 um. The loads of
+the others move to that net, and the changed nets are routed again with
+the full capacity of each layer, since with the route stage's reductions
+on top of the routed wires the global router reported congestion. In
+``rel16`` this took out 455 of 990 cells.
+
+The ECO rounds time both corners in one session, and
 in ``rel14`` they ended at -0.019 ns of hold at the fast corner, while a
 session with only the fast libraries, as sign-off times each corner, read
 -0.048 ns on one scan data input that the rounds' repair had left

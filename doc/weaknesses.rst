@@ -136,9 +136,20 @@ at the fast corner, with a delay cell a pin, in two rounds. It does not
 time the slow and typical corners, which sign-off times, and in ``rel15``
 its shift-mode session read the worst port path 6 ps better than sign-off
 did (-0.017 against -0.023 ns on ``apb_prdata[20]`` before the fix). The
-worst hold is +0.019 ns, on a port path in shift mode (``rel15``). Hold
-cells rose from 420 in ``rel13b`` to 701 in ``rel14`` and 1,023 in
-``rel15``, and we did not trace the cause.
+worst hold is +0.019 ns, on a port path in shift mode (``rel15``).
+
+The tree and route stages still put in delay cells on estimated parasitics
+with a 0.08 ns margin, 918 of the 1,023 hold cells of ``rel15``, most of
+them in front of scan data inputs, and the hold stage takes out again what
+the routed block does not need (455 of 990 in ``rel16``). The cells cost
+area and routing until then, and the trim adds about 13 minutes to the hold
+stage. Scan chains ordered along the clock leaves would need fewer cells in
+the first place; the chains are stitched by placement alone. The trim
+subtracts each cell's delay from the slack it leaves and does not time the
+changed wires before it routes them. In ``rel16`` the first fix round then
+listed the same pins as in ``rel15`` but one more ``apb_prdata`` output
+buffer, and the check sessions time only the fast corner, so the slow and
+typical corners are timed after the trim by sign-off alone.
 
 In shift mode the APB flops take ``clk`` through the clock mux and end
 about 0.57 ns before the mean register arrival at the slow corner, which is
@@ -185,6 +196,12 @@ in that stage only (``rel12f``).
 
 The abstract has not been tried in a chip-level route, and scan capture is
 timed in no mode. Neither was run for any release.
+
+Release 1.6 reads the same ``REVISION`` as release 1.5 (0x00010500), so
+software cannot tell the two layouts apart. They differ in their hold cells
+and the nets routed again around them, not in function or ports. A new base
+value is a constant of the RTL, and changing it would rebuild the layout
+from synthesis on.
 
 The build ``rel15``, which wrote the committed views and recorded figures,
 ran to the final stage at 16a3675 and on from the spread stage at 9db997b
