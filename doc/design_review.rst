@@ -283,7 +283,8 @@ the RTL changed. An entry marked (pending) has not been run yet.
        hits through the priority mux), and in that of ``rel12f`` the
        registered hits into an entry's gate enable read -0.321 ns. With the
        upsizing stage of 1.5 every 150 MHz endpoint meets, these included,
-       and the grade signs off at +0.058 ns (``release-1.5``).
+       and the grade signs off at +0.058 ns (``release-1.5``) and at +0.045 ns
+       (``release-1.6``).
    * - R19
      - The stage table did not add up to the 191 failing endpoints and had
        no rows for the SRAM address path, the data-macro read or DE.

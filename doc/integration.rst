@@ -9,15 +9,12 @@ clock pins and wires the fill port, APB, status and scan ports at the block's
 edges. Behaviour at the ports is in the interface notes, and the reasons for
 the floorplan, clocks and resets are in the specification.
 
-Every figure below names the run that made it. Release 1.6 (tag ``v1.6``)
-is the RTL and layout of release 1.5 with 455 fewer delay cells, built as
-``rel16`` (``runs/rel16.rst``), whose record runs passed sign-off in both
-grades. Its clean release run has not finished, so 1.6 is not yet counted as
-signed off, and the figures below are those of release 1.5, built and
-signed off in both grades by the release run ``release-1.5``
-(``runs/release-1.5.rst``), one ``make signoff`` in a clean clone of commit
-822d0fe (tag ``v1.5``) with ``build/`` empty. Release 1.5 keeps release
-1.1's outline, macro places, pins, power grid and port budgets. Earlier
+Every figure below names the run that made it. The figures are those of
+release 1.6, built and signed off in both grades by the release run
+``release-1.6`` (``runs/release-1.6.rst``), one ``make signoff`` in a clean
+clone of commit 390b4fb (tag ``v1.6``) with ``build/`` empty. Release 1.6 is
+the RTL and layout of release 1.5 with 455 fewer delay cells, and keeps
+release 1.1's outline, macro places, pins, power grid and port budgets. Earlier
 releases are recorded in ``runs/``.
 
 
@@ -28,7 +25,7 @@ One layout serves two grades, and the chip picks one by the SDC set it
 reads. The views, the timing models and the abstract are the same for both.
 
 =========  ========  ========================================  ==============================
-grade      ``clk``   SDC set                                    status in release 1.5
+grade      ``clk``   SDC set                                    status in release 1.6
 =========  ========  ========================================  ==============================
 137 MHz    7.30 ns   ``rigel_func.sdc``, ``rigel_shift.sdc``    signed off (``signoff/rigel.toml``)
 150 MHz    6.667 ns  ``rigel_150_func.sdc``,                    signed off
@@ -68,26 +65,26 @@ file                      contents
 
 The SPEF is extracted exactly as sign-off extracts it: the kit's OpenRCX rules
 with its cut resistances, and the capacitance scaled by 1.12 for the slow and
-0.88 for the fast corner. In the release run ``release-1.5`` the slow and fast files equalled
+0.88 for the fast corner. In the release run ``release-1.6`` the slow and fast files equalled
 sign-off's line for line, apart from the header. Our mode files find their
 port reference register with a helper of the sign-off tool, which the chip
 does not have, so ``make views`` chooses the register on the routed tree and
 writes its pin into each grade's ``func`` and ``shift`` files. Read with the
 netlist and SPEF alone, they reproduce sign-off's slacks (``make
-views-check`` in the release run ``release-1.5`` against its own sign-off of
+views-check`` in the release run ``release-1.6`` against its own sign-off of
 each grade):
 
 ======================  ============  ===============  ===========  ==============
 mode, corner            setup, views  setup, sign-off  hold, views  hold, sign-off
 ======================  ============  ===============  ===========  ==============
-``func`` slow           +0.691 ns     +0.691 ns        +0.146 ns    +0.146 ns
-``func`` fast           +2.891 ns     +2.902 ns        +0.036 ns    +0.036 ns
-``shift`` slow          +1.113 ns     +1.113 ns        +0.146 ns    +0.146 ns
-``shift`` fast          +5.048 ns     +5.048 ns        +0.013 ns    +0.019 ns
-``func`` slow, 150      +0.058 ns     +0.058 ns        +0.146 ns    +0.146 ns
-``func`` fast, 150      +2.258 ns     +2.269 ns        +0.036 ns    +0.036 ns
-``shift`` slow, 150     +0.480 ns     +0.480 ns        +0.146 ns    +0.146 ns
-``shift`` fast, 150     +4.415 ns     +4.415 ns        +0.013 ns    +0.019 ns
+``func`` slow           +0.678 ns     +0.678 ns        +0.148 ns    +0.148 ns
+``func`` fast           +2.893 ns     +2.904 ns        +0.036 ns    +0.036 ns
+``shift`` slow          +1.115 ns     +1.115 ns        +0.148 ns    +0.148 ns
+``shift`` fast          +5.049 ns     +5.049 ns        +0.019 ns    +0.026 ns
+``func`` slow, 150      +0.045 ns     +0.045 ns        +0.148 ns    +0.148 ns
+``func`` fast, 150      +2.260 ns     +2.271 ns        +0.036 ns    +0.036 ns
+``shift`` slow, 150     +0.482 ns     +0.482 ns        +0.148 ns    +0.148 ns
+``shift`` fast, 150     +4.416 ns     +4.416 ns        +0.019 ns    +0.026 ns
 ======================  ============  ===============  ===========  ==============
 
 The fast figures differ a little because the reference register is chosen
@@ -103,14 +100,14 @@ Floorplan
 The outline is a rectangle with its long side south, used in orientation R0.
 The figures are from ``signoff-9`` (release 1.0) and hold for every later
 release, but for the utilization, which is from the sign-off of
-``release-1.5``.
+``release-1.6``.
 
 =====================  ==================================================
 item                   value
 =====================  ==================================================
 die (LEF ``SIZE``)     1,684.32 x 1,134.00 um (1.91 mm2)
 core                   1,664.16 x 1,111.32 um, 10.08 um in from the east and west edges and 11.34 um from the north and south
-utilization            56.86 % (cells and macros over the core, spare cells included)
+utilization            56.46 % (cells and macros over the core, spare cells included)
 orientation            R0 only, since the pins sit on fixed edges
 =====================  ==================================================
 
@@ -187,16 +184,16 @@ workload at the typical corner.
 =========================================  ====================  ==========================
 figure                                     value                 run
 =========================================  ====================  ==========================
-static IR drop, ``VDD``, 137 MHz           1.89 mV (0.16 %)      ``release-1.5``
-static IR drop, ``VSS``, 137 MHz           1.74 mV (0.15 %)      ``release-1.5``
-power on the workload, 137 MHz             27.6 mW               ``release-1.5``
-of which clock tree                        10.4 mW               ``release-1.5``
-of which SRAMs                             5.76 mW               ``release-1.5``
-leakage                                    0.011 mW              ``release-1.5``
-static IR drop, ``VDD``, 150 MHz           2.06 mV (0.17 %)      ``release-1.5``
-static IR drop, ``VSS``, 150 MHz           1.91 mV (0.16 %)      ``release-1.5``
-power on the workload, 150 MHz             30.1 mW               ``release-1.5``
-of which clock tree                        11.4 mW               ``release-1.5``
+static IR drop, ``VDD``, 137 MHz           1.90 mV (0.16 %)      ``release-1.6``
+static IR drop, ``VSS``, 137 MHz           1.74 mV (0.15 %)      ``release-1.6``
+power on the workload, 137 MHz             27.5 mW               ``release-1.6``
+of which clock tree                        10.4 mW               ``release-1.6``
+of which SRAMs                             5.76 mW               ``release-1.6``
+leakage                                    0.010 mW              ``release-1.6``
+static IR drop, ``VDD``, 150 MHz           2.08 mV (0.17 %)      ``release-1.6``
+static IR drop, ``VSS``, 150 MHz           1.91 mV (0.16 %)      ``release-1.6``
+power on the workload, 150 MHz             30.1 mW               ``release-1.6``
+of which clock tree                        11.3 mW               ``release-1.6``
 =========================================  ====================  ==========================
 
 
@@ -211,7 +208,7 @@ below. The port budgets count from the mean arrival at the registers, so the
 mean is the figure to balance against.
 
 The figures come from ``make clock-report`` in the release run
-``release-1.5``, with parasitics extracted as in sign-off and ``func``
+``release-1.6``, with parasitics extracted as in sign-off and ``func``
 constraints. They hold for both grades. Each
 arrival is taken midway between the early and late arrival, which removes the
 5 % OCV derate. The skew is the latest minus the earliest register of the
@@ -220,16 +217,16 @@ clock.
 ===========  ========  =========  =========  =========  =========
 clock        corner    earliest   mean       latest     skew
 ===========  ========  =========  =========  =========  =========
-``clk``      slow      3.022 ns   3.144 ns   3.402 ns   0.380 ns
-``clk``      typical   1.865 ns   1.952 ns   2.139 ns   0.274 ns
-``clk``      fast      1.208 ns   1.280 ns   1.411 ns   0.203 ns
-``pclk``     slow      0.667 ns   0.672 ns   0.677 ns   0.010 ns
-``pclk``     typical   0.415 ns   0.418 ns   0.422 ns   0.006 ns
-``pclk``     fast      0.274 ns   0.276 ns   0.278 ns   0.005 ns
+``clk``      slow      3.019 ns   3.143 ns   3.401 ns   0.382 ns
+``clk``      typical   1.863 ns   1.953 ns   2.140 ns   0.277 ns
+``clk``      fast      1.209 ns   1.281 ns   1.411 ns   0.203 ns
+``pclk``     slow      0.667 ns   0.672 ns   0.676 ns   0.009 ns
+``pclk``     typical   0.415 ns   0.418 ns   0.421 ns   0.006 ns
+``pclk``     fast      0.273 ns   0.276 ns   0.279 ns   0.005 ns
 ===========  ========  =========  =========  =========  =========
 
-The mean ``clk`` insertion delay to balance against is 3.144 ns at the slow
-corner, 1.952 ns at the typical and 1.280 ns at the fast one, for both
+The mean ``clk`` insertion delay to balance against is 3.143 ns at the slow
+corner, 1.953 ns at the typical and 1.281 ns at the fast one, for both
 grades. The slow skew meets the 1.1 target of 0.40 ns. The fast one misses
 its 0.20 ns target by 3 ps, on nine registers of one register-file entry
 that the spread stage cannot reach (``runs/rel15.rst``). The flow balances the
@@ -244,9 +241,9 @@ these clocks, but they explain why the macros' read paths have slack.
 ===========  ======================  =============================
 corner       arrival at ``A_CLK``    ahead of the ``clk`` mean
 ===========  ======================  =============================
-slow         1.833 to 2.360 ns       0.78 to 1.31 ns
-typical      1.149 to 1.516 ns       0.44 to 0.80 ns
-fast         0.771 to 1.032 ns       0.25 to 0.51 ns
+slow         1.834 to 2.360 ns       0.78 to 1.31 ns
+typical      1.150 to 1.517 ns       0.44 to 0.80 ns
+fast         0.771 to 1.033 ns       0.25 to 0.51 ns
 ===========  ======================  =============================
 
 Resets
@@ -307,10 +304,10 @@ ports                            clock       mode       input       output
 ``rst_n`` and ``presetn`` have a maximum delay of one core period from the
 pin and no hold check, since both are synchronized inside. The rows marked
 150 are the 150 MHz set's. ``scan_en`` and ``scan_mode`` are static in
-``func``. In the sign-off of ``release-1.5`` every port budget was met at
+``func``. In the sign-off of ``release-1.6`` every port budget was met at
 every corner in both grades. Sign-off's skew figure for the registers on
-port paths was 0.116 ns in ``func``, within its 0.5 ns limit for a block with
-macros, and 0.573 ns in ``shift`` against 1.2 ns, because there the APB
+port paths was 0.115 ns in ``func``, within its 0.5 ns limit for a block with
+macros, and 0.574 ns in ``shift`` against 1.2 ns, because there the APB
 flops take ``clk`` through the clock mux and end early.
 
 
@@ -318,7 +315,7 @@ Test
 ====
 
 Every flop is a scan flop, in eight chains stitched by placement. Chain i
-runs from ``scan_in[i]`` to ``scan_out[i]``. In ``release-1.5`` the chains hold
+runs from ``scan_in[i]`` to ``scan_out[i]``. In ``release-1.6`` the chains hold
 530 flops each, 4,240 in all, and the scan shift simulation shifted them
 all on the final netlist (594 cycles). The 43 spare flops are in no chain.
 
@@ -368,22 +365,28 @@ those of 1.1. At the ports, an APB transfer whose setup phase is sampled at
 the first or second ``pclk`` edge after ``presetn`` rises now acts as any
 other transfer, where 1.4 answered it and dropped a write, and an access
 phase held through the reset still changes nothing (the interface notes,
-Resets at the ports). A chip that integrated an earlier release has to
-time the block again with the 1.5 models.
+Resets at the ports).
+
+Release 1.6 keeps the RTL, the placement and the tree of 1.5 and takes out
+455 delay cells in the hold stage, so its GDS, netlist, both SPEF files and
+both Liberty models changed against 1.5, and its abstract is the same file.
+Function and ports are those of 1.5. A chip that integrated an earlier
+release has to time the block again with the 1.6 models.
 
 
 What was run
 ============
 
-Release 1.5: the build ``rel15`` (``runs/rel15.rst``) wrote the committed
+Release 1.6: the build ``rel16`` (``runs/rel16.rst``) wrote the committed
 views and was recorded with ``signoff run --record`` of each grade at
-0189a48. The release run ``release-1.5``, one ``make -j2 signoff
-RIGEL_THREADS=12`` in a clean clone of 822d0fe with ``build/`` empty,
+562a7c0. The release run ``release-1.6``, one ``make -j2 signoff
+RIGEL_THREADS=12`` in a clean clone of 390b4fb with ``build/`` empty,
 rebuilt every stage and gave SIGNOFF PASS on ``rigel`` and on
 ``rigel_150``, with ``rebuilt`` and ``record`` among the checks passed, and
 the scan shift, four-state, view (both grades) and clock checks passed
-(``runs/release-1.5.rst``). ``make equiv-check`` proves the units changed
-since 1.1 under the assumptions in ``doc/weaknesses.rst`` and does not cover
+(``runs/release-1.6.rst``). The RTL is that of release 1.5, whose release
+run ``release-1.5`` is recorded in ``runs/release-1.5.rst``. ``make
+equiv-check`` proves the units changed since 1.1 under the assumptions in ``doc/weaknesses.rst`` and does not cover
 the APB unit, whose 1.5 form is proven by sign-off's ``equiv`` (the final
 netlist against the synthesis of the RTL) and ``rtl`` checks. The bench
 holds APB transfers through ``presetn`` and checks that they change

@@ -1524,7 +1524,8 @@ widen the pin box of the net that fed it by more than 100 um. The loads of
 the others move to that net, and the changed nets are routed again with
 the full capacity of each layer, since with the route stage's reductions
 on top of the routed wires the global router reported congestion. In
-``rel16`` this took out 455 of 990 cells.
+``rel16`` and in the release run ``release-1.6`` this took out 455 of 990
+cells.
 
 The ECO rounds time both corners in one session, and
 in ``rel14`` they ended at -0.019 ns of hold at the fast corner, while a
@@ -1768,7 +1769,10 @@ Outcome
    sign-off constraints after the ECO rounds (see Repair and the ECO
    stage). It took ``rel15`` from -0.539 to +0.036 ns, and the release run
    signed off both grades at +0.058 ns and +0.691 ns
-   (``runs/release-1.5.rst``).
+   (``runs/release-1.5.rst``). Release 1.6 keeps that RTL and adds the
+   hold stage's trim, and its release run signed off both grades at
+   +0.045 ns and +0.678 ns with 571 hold cells against 1.5's 1,023
+   (``runs/release-1.6.rst``).
 
 Model and assembler
 ===================

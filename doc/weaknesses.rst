@@ -136,7 +136,8 @@ at the fast corner, with a delay cell a pin, in two rounds. It does not
 time the slow and typical corners, which sign-off times, and in ``rel15``
 its shift-mode session read the worst port path 6 ps better than sign-off
 did (-0.017 against -0.023 ns on ``apb_prdata[20]`` before the fix). The
-worst hold is +0.019 ns, on a port path in shift mode (``rel15``).
+worst hold is +0.026 ns, on the port path of ``apb_prdata[21]`` in shift
+mode at the fast corner (``release-1.6``).
 
 The tree and route stages still put in delay cells on estimated parasitics
 with a 0.08 ns margin, 918 of the 1,023 hold cells of ``rel15``, most of
@@ -153,8 +154,8 @@ typical corners are timed after the trim by sign-off alone.
 
 In shift mode the APB flops take ``clk`` through the clock mux and end
 about 0.57 ns before the mean register arrival at the slow corner, which is
-sign-off's port skew of 0.573 ns in ``rel15`` against its 1.2 ns limit in
-that mode (``func``: 0.116 ns against 0.5 ns). The same early clock makes
+sign-off's port skew of 0.574 ns in ``release-1.6`` against its 1.2 ns limit
+in that mode (``func``: 0.115 ns against 0.5 ns). The same early clock makes
 the APB output ports the hold stage's shift-mode endpoints. Records up to
 1.4 gave the shift figure (0.467 ns in ``rel14``) as if it were the
 ``func`` port skew.
@@ -175,15 +176,15 @@ nets draw wires of up to 920 um (``cts-15``).
 Size and power
 ==============
 
-Utilization is 56.86 % against the 55 to 57 % goal, 0.14 points under its
-ceiling (``rel15``). The upsizing stage added little to it (56.83 % before
-and after), and the hold stage's 33 delay cells 0.02 points.
+Utilization is 56.46 % against the 55 to 57 % goal (``release-1.6``),
+against 56.86 % in ``rel15``, which held 452 more hold cells. The upsizing stage added little to it (56.83 % before and after
+in ``rel15``).
 
-Power on the workload at 137 MHz is 27.58 mW in ``rel15``, against 25.2 mW
-in ``release-1.1b``. The clock takes 10.39 mW of it, against 8.9 mW in 1.1.
-The 304 select and write-hit flops of 1.2 sit on a gate that is open in
-every cycle without a stall, and the mean insertion delay at the slow corner
-is 3.144 ns, against 2.542 ns in 1.1.
+Power on the workload at 137 MHz is 27.55 mW in ``release-1.6``, against
+25.2 mW in ``release-1.1b``. The clock takes 10.38 mW of it, against
+8.9 mW in 1.1. The 304 select and write-hit flops of 1.2 sit on a gate that
+is open in every cycle without a stall, and the mean insertion delay at the
+slow corner is 3.143 ns, against 2.542 ns in 1.1.
 
 
 Flow and hand-off
@@ -203,7 +204,7 @@ and the nets routed again around them, not in function or ports. A new base
 value is a constant of the RTL, and changing it would rebuild the layout
 from synthesis on.
 
-The build ``rel15``, which wrote the committed views and recorded figures,
-ran to the final stage at 16a3675 and on from the spread stage at 9db997b
-and f44d84c in one folder. The release run rebuilt the block from a clean
-clone in one go (``release-1.5``).
+The build ``rel16``, which wrote the committed views and recorded figures,
+took ``rel15``'s build folder and ran the hold stage and what follows it at
+562a7c0. The release run rebuilt the block from a clean clone in one go
+(``release-1.6``).

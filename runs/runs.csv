@@ -95,3 +95,4 @@ size-1,d02b95e,"upsizing stage by hand on rel14's 5_eco.odb with rigel_150_func.
 rel15,f44d84c,"clean clone at 16a3675 to the views (132 min, 12 threads), then the hold stage of 9db997b and f44d84c in the same folder; signoff --record of both grades at 0189a48 (rigel and rigel_150 SIGNOFF PASS, 150 MHz +0.058 ns)",0.058,0.691,0.000,0.019,0,0,667316
 release-1.5,822d0fe,"make -j2 signoff RIGEL_THREADS=12 in a clean clone with build/ empty, every stage rebuilt (rigel and rigel_150 SIGNOFF PASS; tagged v1.5)",0.058,0.691,0.000,0.019,0,0,667316
 rel16,562a7c0,"rel15's build folder from 5_spread on, hold stage with the delay-cell trim (455 of 990 out, 571 hold cells); signoff --record of both grades at 562a7c0 (rigel and rigel_150 SIGNOFF PASS, 150 MHz +0.045 ns)",0.045,0.678,0.000,0.026,0,0,659950
+release-1.6,390b4fb,"make -j2 signoff RIGEL_THREADS=12 in a clean clone with build/ empty, every stage rebuilt (rigel and rigel_150 SIGNOFF PASS; tagged v1.6)",0.045,0.678,0.000,0.026,0,0,659950

@@ -2,13 +2,13 @@
 
 Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened as one flat block (`rigel`) on IHP SG13G2 at 137 MHz (7.30 ns), with a 150 MHz grade (6.667 ns) on the same layout from release 1.2. It fetches 128-bit lines from a program buffer of two 256x64 SRAMs, aligns bundles of one to five 24-bit syllables and issues them to two load/store slots and two MAC slots (`MAC_SLOTS = 2`). A flop register file of 16 x 32 bits with eight read and five write ports and full bypass feeds the slots. Each MAC slot has two 16x16 lanes with two 40-bit accumulators each. Samples and coefficients sit in four 256x32 SRAMs, and a 64-bit fill port and an APB slave connect the block to the chip.
 
-**Status: release 1.6 passes sign-off at 137 MHz and at 150 MHz on its build `rel16`, and its clean release run has not finished yet, so 1.6 is not yet counted as signed off. Release 1.5 is the latest signed off, in both grades.** Release 1.6 (the commit tagged `v1.6`) is the RTL and layout of 1.5 up to the spread stage, with a hold stage that first takes out the delay cells that the routed block no longer needs: it holds 571 hold cells against 1.5's 1,023. `REVISION` reads 0x00010500 on 1.6 as on 1.5, since the RTL is the same. On `rel16`, `signoff run --record` gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`, 137 MHz) and on `rigel_150` (`signoff/rigel_150.toml`, 150 MHz), and the scan shift, four-state, view and clock checks passed. The release run `release-1.6`, one `make -j2 signoff RIGEL_THREADS=12` in a clean clone of the tagged commit with `build/` empty, is the run that decides.
+**Status: release 1.6 is signed off at 137 MHz and at 150 MHz.** Release 1.6 (commit 390b4fb, tag `v1.6`) is the RTL and layout of 1.5 up to the spread stage, with a hold stage that first takes out the delay cells that the routed block no longer needs: it holds 571 hold cells against 1.5's 1,023. `REVISION` reads 0x00010500 on 1.6 as on 1.5, since the RTL is the same. Its release run `release-1.6`, one `make -j2 signoff RIGEL_THREADS=12` in a clean clone of that commit with `build/` empty, gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`, 137 MHz) and on `rigel_150` (`signoff/rigel_150.toml`, 150 MHz), and the scan shift, four-state, view and clock checks passed.
 
-Release 1.5 (commit 822d0fe, tag `v1.5`) is a new layout. An APB write whose setup phase falls in the first two `pclk` cycles after `presetn` rises now acts as any other transfer, an upsizing stage after the ECO rounds closes the 150 MHz grade, the hold stage also mends shift-mode misses at the output ports, and `REVISION` reads 0x00010500. Its release run `release-1.5`, one `make -j2 signoff RIGEL_THREADS=12` in a clean clone of that commit with `build/` empty, gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`, 137 MHz) and on `rigel_150` (`signoff/rigel_150.toml`, 150 MHz), and the scan shift, four-state, view and clock checks passed.
+Release 1.5 (commit 822d0fe, tag `v1.5`), whose RTL 1.6 keeps, was a new layout. An APB write whose setup phase falls in the first two `pclk` cycles after `presetn` rises acts as any other transfer, an upsizing stage after the ECO rounds closes the 150 MHz grade, the hold stage also mends shift-mode misses at the output ports, and `REVISION` reads 0x00010500.
 
-A release counts as signed off only when one `make signoff` in a clean checkout with `build/` empty rebuilds it and ends in SIGNOFF PASS. Such runs exist for release 1.0 (`release-1.0`, tag `v1.0`, commit 6de8fcf), 1.1 (`release-1.1b`, tag `v1.1`, 16506da), 1.2 (`release-1.2c`, at 20a4a30, which adds only run records to tag `v1.2`, 55c8629), 1.3.1 (`release-1.3.1`, tag `v1.3.1`, dc9c765) and 1.5 (`release-1.5`, tag `v1.5`, 822d0fe), all at 137 MHz, and 1.5 is the first at 150 MHz. The release runs of 1.3 (`release-1.3`, tag `v1.3`, da0632f) and 1.4 (`release-1.4`, tag `v1.4`, 6592afb) passed on builds that they did not rebuild, so those two releases are not counted as signed off.
+A release counts as signed off only when one `make signoff` in a clean checkout with `build/` empty rebuilds it and ends in SIGNOFF PASS. Such runs exist for release 1.0 (`release-1.0`, tag `v1.0`, commit 6de8fcf), 1.1 (`release-1.1b`, tag `v1.1`, 16506da), 1.2 (`release-1.2c`, at 20a4a30, which adds only run records to tag `v1.2`, 55c8629), 1.3.1 (`release-1.3.1`, tag `v1.3.1`, dc9c765), 1.5 (`release-1.5`, tag `v1.5`, 822d0fe) and 1.6 (`release-1.6`, tag `v1.6`, 390b4fb), all at 137 MHz, and 1.5 and 1.6 also at 150 MHz. The release runs of 1.3 (`release-1.3`, tag `v1.3`, da0632f) and 1.4 (`release-1.4`, tag `v1.4`, 6592afb) passed on builds that they did not rebuild, so those two releases are not counted as signed off.
 
-To rebuild a release, check out its tag and run `make signoff` with `build/` empty, at the thread count of its release run (`RIGEL_THREADS=12` for 1.5 and 1.6, 8 before), since the flow repeats exactly only at a fixed count. The build of 1.5 is recorded in `runs/rel15.rst` and its release run in `runs/release-1.5.rst`, the build of 1.6 in `runs/rel16.rst`. Scripts of earlier changes stay in the tree outside the build and CI: the 1.3.1 metal change (`flow/eco/rel131.tcl`, `flow/scripts/metal_eco.tcl`, `scripts/metal_change_timing.tcl`) runs at commit dc9c765, whose `make signoff` builds the 1.3 base from da0632f and applies it.
+To rebuild a release, check out its tag and run `make signoff` with `build/` empty, at the thread count of its release run (`RIGEL_THREADS=12` for 1.5 and 1.6, 8 before), since the flow repeats exactly only at a fixed count. The build of 1.5 is recorded in `runs/rel15.rst` and its release run in `runs/release-1.5.rst`, the build of 1.6 in `runs/rel16.rst` and its release run in `runs/release-1.6.rst`. Scripts of earlier changes stay in the tree outside the build and CI: the 1.3.1 metal change (`flow/eco/rel131.tcl`, `flow/scripts/metal_eco.tcl`, `scripts/metal_change_timing.tcl`) runs at commit dc9c765, whose `make signoff` builds the 1.3 base from da0632f and applies it.
 
 Placement, the tree and routing aim at 6.667 ns, and the ECO rounds close 7.30 ns, because at 6.667 ns they diverged. After the rounds, an upsizing stage resizes cells on the failing 150 MHz paths against that grade's sign-off constraints, keeping every wire. A spread stage then trims pads from clock leaves that end late at the fast corner. The hold stage first takes out the delay cells of the earlier repairs that leave 0.08 ns of hold slack to spare in every corner and mode without them, then mends the last fast-corner hold misses, each timed one corner a session as sign-off times it.
 
@@ -18,13 +18,13 @@ Open work:
 
 Known weaknesses of the design, the flow and the equivalence proofs (with their assumptions), each with the run that shows it, are listed in *Known weaknesses* in `doc/`.
 
-![Release 1.6, build rel16, units coloured by module](runs/rel16.png)
+![Release 1.6, units coloured by module: the release run release-1.6 draws the same picture as its build rel16](runs/rel16.png)
 
 The spare clusters of 1.5 and 1.6, which are the same, are in `runs/rel15-spares.png`.
 
 ## Targets and results
 
-Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`), for 1.3 the release run `release-1.3` of build `rel13b` (tag `v1.3`), for 1.3.1 the release run `release-1.3.1` (tag `v1.3.1`), for 1.4 the release run `release-1.4` of build `rel14` (tag `v1.4`), for 1.5 the release run `release-1.5` (tag `v1.5`), which rebuilt `rel15` from a clean clone, and for 1.6 the record runs of its build `rel16` at 562a7c0 (tag `v1.6` carries their figures). Figures for the 150 MHz grade are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
+Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v1.1`) and `release-1.2b` (tag `v1.2`, build `rel12f`), for 1.3 the release run `release-1.3` of build `rel13b` (tag `v1.3`), for 1.3.1 the release run `release-1.3.1` (tag `v1.3.1`), for 1.4 the release run `release-1.4` of build `rel14` (tag `v1.4`), for 1.5 the release run `release-1.5` (tag `v1.5`), which rebuilt `rel15` from a clean clone, and for 1.6 the release run `release-1.6` (tag `v1.6`), which rebuilt `rel16` from a clean clone. Figures for the 150 MHz grade are in parentheses. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns of uncertainty, and power at the typical corner.
 
 | target | specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.3.1 | 1.4 | 1.5 | 1.6 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -32,7 +32,7 @@ Each column is a release run: `release-1.0` (tag `v1.0`), `release-1.1b` (tag `v
 | placed trial design | WNS within 5% of the period | -0.192 ns (`place-7`) | -0.078 ns | (-0.063 ns, `rel12d`) | (-0.413 ns, missed) | the 1.3 base | (-0.336 ns, missed) | (-0.360 ns, missed) | the 1.5 placement |
 | hold, every mode and corner | >= 0 | +0.019 ns | +0.039 ns | +0.031 ns | +0.021 ns | +0.021 ns | +0.022 ns | +0.019 ns | +0.026 ns |
 | `clk` spread, slow / fast | at most 0.40 / 0.20 ns from 1.1 | 2.249 / 0.894 ns | 0.393 / 0.183 ns | 0.361 / 0.199 ns | 0.353 / 0.178 ns | the 1.3 tree | 0.347 / 0.181 ns | 0.380 / 0.203 ns, fast missed by 3 ps | 0.382 / 0.203 ns on the 1.5 tree, fast missed by 3 ps |
-| hold buffers | near 1.1's count | 1,728 | 633 | 559 | 420 | 420 | 701 | 1,023 | 571 |
+| hold buffers | near 1.1's count | 1,728 | 633 | 559 | 420 | 420 | 701 | 1,023, missed | 571 |
 | scan shift at 40 ns, eight chains | balanced within one flop | +1.130 ns, 497 to 498 flops | +1.232 ns | +1.772 ns (+1.139 ns), 529 to 530 flops | +1.503 ns (+0.870 ns) | +1.503 ns (+0.870 ns) | +1.538 ns (+0.905 ns), 529 to 530 flops | +1.113 ns (+0.480 ns), 530 flops each | +1.115 ns (+0.482 ns), 530 flops each |
 | APB clock, 20 ns, asynchronous | crossings within one core period | met | met | met | met | met | met | met | met |
 | port budgets | fill 2.9, done and irq 3.7, APB 9 ns | met | met | met | met | met | met | met | met |
