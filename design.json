@@ -81,6 +81,7 @@
       "+test=bypass",
       "+test=predicates",
       "+test=arith",
+      "+test=agu",
       "+test=apb",
       "+test=resets",
       "+test=random +seed=1",

@@ -707,6 +707,12 @@ def case_bypass():
     return bench
 
 
+def case_agu():
+    bench = case_simple("agu", [("agu_steps.s", {})])
+    bench.check_all()
+    return bench
+
+
 def case_predicates():
     bench = case_simple("predicates", [("predicates.s", {})])
     bench.program("pred_loop.s", count=20)
@@ -1489,7 +1495,7 @@ def case_random(seed):
 BUILDERS = {
     "workload": case_workload, "conflicts": case_conflicts, "loops": case_loops,
     "fill": case_fill, "bypass": case_bypass, "predicates": case_predicates,
-    "arith": case_arith, "apb": case_apb, "resets": case_resets,
+    "arith": case_arith, "agu": case_agu, "apb": case_apb, "resets": case_resets,
     "random_1": lambda: case_random(1), "random_2": lambda: case_random(2),
 }
 
