@@ -96,3 +96,4 @@ rel15,f44d84c,"clean clone at 16a3675 to the views (132 min, 12 threads), then t
 release-1.5,822d0fe,"make -j2 signoff RIGEL_THREADS=12 in a clean clone with build/ empty, every stage rebuilt (rigel and rigel_150 SIGNOFF PASS; tagged v1.5)",0.058,0.691,0.000,0.019,0,0,667316
 rel16,562a7c0,"rel15's build folder from 5_spread on, hold stage with the delay-cell trim (455 of 990 out, 571 hold cells); signoff --record of both grades at 562a7c0 (rigel and rigel_150 SIGNOFF PASS, 150 MHz +0.045 ns)",0.045,0.678,0.000,0.026,0,0,659950
 release-1.6,390b4fb,"make -j2 signoff RIGEL_THREADS=12 in a clean clone with build/ empty, every stage rebuilt (rigel and rigel_150 SIGNOFF PASS; tagged v1.6)",0.045,0.678,0.000,0.026,0,0,659950
+signoff-agu,af25b8c,"make -j2 signoff RIGEL_THREADS=12 in a clean clone with build/ empty, every stage rebuilt (rigel and rigel_150 SIGNOFF PASS; bench run agu added, layout of release 1.6)",0.045,0.678,0.000,0.026,0,0,659950

@@ -4,6 +4,8 @@ Rigel-DSP is the issue front end and MAC cluster of a VLIW audio DSP, hardened a
 
 **Status: release 1.6 is signed off at 137 MHz and at 150 MHz.** Release 1.6 (commit 390b4fb, tag `v1.6`) is the RTL and layout of 1.5 up to the spread stage, with a hold stage that first takes out the delay cells that the routed block no longer needs: it holds 571 hold cells against 1.5's 1,023. `REVISION` reads 0x00010500 on 1.6 as on 1.5, since the RTL is the same. Its release run `release-1.6`, one `make -j2 signoff RIGEL_THREADS=12` in a clean clone of that commit with `build/` empty, gave SIGNOFF PASS on `rigel` (`signoff/rigel.toml`, 137 MHz) and on `rigel_150` (`signoff/rigel_150.toml`, 150 MHz), and the scan shift, four-state, view and clock checks passed.
 
+Commit af25b8c adds a twelfth bench run, `agu`, with post-modify steps over the whole range of the step field in both address units, and changes no RTL, constraint or flow file. Its run `signoff-agu` (`runs/signoff-agu.rst`), one `make -j2 signoff RIGEL_THREADS=12` in a clean clone of af25b8c with `build/` empty, gave SIGNOFF PASS on both grades with `agu` in the RTL and gate-level runs, every figure and the layout picture equal to those of `release-1.6`.
+
 Release 1.5 (commit 822d0fe, tag `v1.5`), whose RTL 1.6 keeps, was a new layout. An APB write whose setup phase falls in the first two `pclk` cycles after `presetn` rises acts as any other transfer, an upsizing stage after the ECO rounds closes the 150 MHz grade, the hold stage also mends shift-mode misses at the output ports, and `REVISION` reads 0x00010500.
 
 A release counts as signed off only when one `make signoff` in a clean checkout with `build/` empty rebuilds it and ends in SIGNOFF PASS. Such runs exist for release 1.0 (`release-1.0`, tag `v1.0`, commit 6de8fcf), 1.1 (`release-1.1b`, tag `v1.1`, 16506da), 1.2 (`release-1.2c`, at 20a4a30, which adds only run records to tag `v1.2`, 55c8629), 1.3.1 (`release-1.3.1`, tag `v1.3.1`, dc9c765), 1.5 (`release-1.5`, tag `v1.5`, 822d0fe) and 1.6 (`release-1.6`, tag `v1.6`, 390b4fb), all at 137 MHz, and 1.5 and 1.6 also at 150 MHz. The release runs of 1.3 (`release-1.3`, tag `v1.3`, da0632f) and 1.4 (`release-1.4`, tag `v1.4`, 6592afb) passed on builds that they did not rebuild, so those two releases are not counted as signed off.
