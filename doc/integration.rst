@@ -339,8 +339,9 @@ which reads and writes all six macros (address map in the interface notes).
 Revisions and spare cells
 =========================
 
-From release 1.3 on, ``REVISION`` (APB 0x018) tells the chip which layout it
-holds. Its bits 23:8 give the base release of the RTL (0x0105 for 1.5),
+From release 1.3 on, ``REVISION`` (APB 0x018) tells software which RTL
+release and which metal revision the chip holds. Its bits 23:8 give the
+base release of the RTL (0x0105 for 1.5),
 and bits 7:0 the metal revision on that base, so software reads 0x00010500
 on release 1.5 and on release 1.6, which is the 1.5 RTL laid out again with
 fewer hold cells. Software cannot tell 1.5 and 1.6 apart; their function,
